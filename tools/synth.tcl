@@ -36,6 +36,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules keep their names on the cells of the flat netlist, so that the floorplan can fence whole units.
+# Logic is still optimized across their borders.
+if {[info exists ::env(SYNTH_MODULE_NAMES)] && $::env(SYNTH_MODULE_NAMES)} {
+  set_keep_hierarchy -all -across
+}
+
 link_design $top
 
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
