@@ -12,17 +12,16 @@ module phase_bcast
   output logic [LANES-1:0]                  ph_realign
 );
 
-  // Two stages for every lane, each lane with its own copies so they can sit along the way to that lane's
-  // north edge. The phase of a cycle then reaches the lane beside the word read because of its own carry,
-  // and the realign marker, which follows the read, needs one stage only.
-  (* keep *) logic [LANES-1:0][MU_BUS_BITS-1:0] mu_copy;
-  (* keep *) logic [LANES-1:0][ADV_BITS-1:0]    adv_copy;
-  (* keep *) logic [LANES-1:0][MU_BUS_BITS-1:0] mu_late;
-  (* keep *) logic [LANES-1:0][ADV_BITS-1:0]    adv_late;
-  (* keep *) logic [LANES-1:0]                  realign_copy;
+  // Both stages are shared and stand beside the NCO, so a single 224-bit bus with a tap for each lane runs
+  // along the band, and the room above each lane is left to its bank.
+  (* keep *) logic [MU_BUS_BITS-1:0] mu_copy;
+  (* keep *) logic [ADV_BITS-1:0]    adv_copy;
+  (* keep *) logic [MU_BUS_BITS-1:0] mu_late;
+  (* keep *) logic [ADV_BITS-1:0]    adv_late;
+  (* keep *) logic                   realign_copy;
 
   always_ff @(posedge clk) begin
-    mu_copy <= {LANES{mu}};
+    mu_copy <= mu;
     mu_late <= mu_copy;
   end
 
@@ -31,21 +30,22 @@ module phase_bcast
       adv_copy <= '0;
       adv_late <= '0;
     end else begin
-      adv_copy <= {LANES{adv}};
+      adv_copy <= adv;
       adv_late <= adv_copy;
     end
   end
 
+  // the realign marker follows the read, which has one stage fewer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      realign_copy <= '0;
+      realign_copy <= 1'b0;
     end else begin
-      realign_copy <= {LANES{realign}};
+      realign_copy <= realign;
     end
   end
 
-  assign ph_mu = mu_late;
-  assign ph_adv = adv_late;
-  assign ph_realign = realign_copy;
+  assign ph_mu = {LANES{mu_late}};
+  assign ph_adv = {LANES{adv_late}};
+  assign ph_realign = {LANES{realign_copy}};
 
 endmodule
