@@ -56,7 +56,9 @@ model-pullin:
 	python3 -m model.pullin --jobs 8
 
 bench:
-	$(SIGNOFF) run signoff/txrs_top.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/txrs_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/txrs_lane.toml --only coverage -j 8 --out $(BUILD)/signoff/bench_lane
+	python3 scripts/check_latency.py --log "$(BUILD)/signoff/bench/bench/run.test=latency.log" --pending signoff/pending
 
 # lane: synthesis
 
@@ -148,18 +150,21 @@ $(LANE)/reports/stage_times.txt: $(LANE_RESULTS)/3_place.odb flow/stage_times.sh
 	@cat $@
 
 # one corner per session, so that no view takes another corner's delays
+# The views are written from the routed lane, so that the top's clock tree sees the lane's own tree
+# (its clock pin load and insertion delay) and the top times against extracted arcs.
 LANE_VIEWS := $(LANE)/views
-lane-abstract: lane-place
+lane-abstract: lane-route
 	$(MAKE) --no-print-directory $(LANE_VIEWS)/txrs_lane.lef
 
 define lane_view
-	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$< TXRS_CORNER=$(1) TXRS_LIBS="$(call corner_libs,$(1))" \
+	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$< TXRS_SPEF=$(LANE_RESULTS)/6_final.spef TXRS_CORNER=$(1) \
+	  TXRS_LIBS="$(call corner_libs,$(1))" \
 	  TXRS_SDC=$(TXRS_CONSTRAINTS)/txrs_lane/full.sdc TXRS_VIEWS=$(LANE_VIEWS) TXRS_DESIGN=txrs_lane \
 	  $(call PNR,$(LANE_THREADS)) flow/common/abstract.tcl > $(LANE_VIEWS)/abstract_$(1).log 2>&1 \
 	  || { tail $(LANE_VIEWS)/abstract_$(1).log; exit 1; }
 endef
 
-$(LANE_VIEWS)/txrs_lane.lef: $(LANE_RESULTS)/3_place.odb flow/common/abstract.tcl $(LANE_SDC)
+$(LANE_VIEWS)/txrs_lane.lef: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef flow/common/abstract.tcl $(LANE_SDC)
 	mkdir -p $(@D)
 	$(call lane_view,ss)
 	$(call lane_view,ff)
@@ -204,6 +209,7 @@ $(TOP)/synth.v: export SYNTH_DIE_MARGIN = $(TOP_DIE_MARGIN)
 $(TOP)/synth.v: export SYNTH_REPORTS = $(TOP)/synth
 $(TOP)/synth.v: export SYNTH_NETLIST = $(TOP)/synth.v
 $(TOP)/synth.v: export SYNTH_STAGES = $(TOP_STAGES)
+$(TOP)/synth.v: export SYNTH_MODULE_NAMES = 1
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	mkdir -p $(TOP)/synth
 	env time -f 'Elapsed time: %e s' $(SYNTH) > $(TOP)/synth/synth.log 2>&1 || { tail -20 $(TOP)/synth/synth.log; exit 1; }
@@ -221,15 +227,21 @@ TOP_FLOW_MODE ?= full
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/txrs_top/config.mk WORK_HOME=$(CURDIR)/$(TOP) \
-  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) TOP_FLOW_MODE=$(TOP_FLOW_MODE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) \
+  LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE_RESULTS)/6_final.gds TOP_FLOW_MODE=$(TOP_FLOW_MODE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP)/synth/stats.json FORCE
 	@flow/stamp.sh $@ "$(FLOW_DONT_USE) | $(TOP_FLOW_MODE)" $(TOP)/synth.v $(TOP_SDC) /opt/signoff/sdc.tcl \
 	  $(LANE_VIEWS)/txrs_lane.lef $(LANE_VIEWS)/txrs_lane_ss.lib $(LANE_VIEWS)/txrs_lane_ff.lib \
-	  $(wildcard flow/txrs_top/*.mk flow/txrs_top/*.tcl) flow/common/scan.tcl flow/common/scan_swap.tcl \
+	  $(TOP_FLOORPLAN_FILES) flow/common/scan.tcl flow/common/scan_swap.tcl \
 	  flow/common/parasitics.tcl \
 	  -- $(TOP_RESULTS)/1_synth.odb
+
+# the clock tree and the routing stages are redone when their own settings change
+TOP_CTS_FILES := flow/txrs_top/cts.mk flow/txrs_top/clock_trunk.tcl flow/txrs_top/route.tcl flow/common/post_cts.tcl
+TOP_FLOORPLAN_FILES := $(filter-out $(TOP_CTS_FILES),$(wildcard flow/txrs_top/*.mk flow/txrs_top/*.tcl))
+$(TOP)/cts.stamp: FORCE
+	@flow/stamp.sh $@ "" $(TOP_CTS_FILES) -- $(TOP_RESULTS)/4_1_cts.odb
 
 $(TOP)/place.stamp: FORCE
 	@flow/stamp.sh $@ "" flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/repair.tcl \
@@ -268,7 +280,7 @@ $(TOP)/reports/stage_times.txt: $(TOP_RESULTS)/3_place.odb flow/stage_times.sh
 # top: clock tree, routing and the final report
 
 .PHONY: top-route
-top-route: top-place
+top-route: top-place $(TOP)/cts.stamp
 	$(TOP_FLOW) finish
 	python3 scripts/check_route.py --level txrs_top --drc $(TOP)/reports/asap7/txrs_top/base/5_route_drc.rpt \
 	  --global-route-log $(TOP)/logs/asap7/txrs_top/base/5_1_grt.log \
@@ -330,19 +342,98 @@ top-equiv: $(TOP_EQUIV_NETLIST)
 # own floorplan and scan checks
 .PHONY: check-test layout-check
 check-test:
-	python3 -m pytest -q tests/test_check_layout.py tests/test_check_route.py
+	python3 -m pytest -q tests/test_check_layout.py tests/test_check_route.py tests/test_check_cells.py \
+	  tests/test_check_latency.py tests/test_clock_report.py
 
 layout-check: $(LANE)/placed.def $(TOP)/placed.def
 	python3 scripts/check_layout.py --level txrs_lane --def $(LANE)/placed.def --config flow/txrs_lane/config.mk \
 	  --pending signoff/pending
 	python3 scripts/check_layout.py --level txrs_top --def $(TOP)/placed.def --config flow/txrs_top/config.mk \
 	  --pending signoff/pending
+	python3 scripts/check_cells.py --level txrs_lane --def $(LANE)/placed.def --pending signoff/pending
+	python3 scripts/check_cells.py --level txrs_top --def $(TOP)/placed.def --pending signoff/pending
 
 ci: model-test model-pullin check-test bench place equiv early layout-check lane-route
 
-# sign-off and hand-off views need routed layouts, which the flow does not make yet
+# routed layouts under the names that the sign-off configurations give
+$(LANE)/final.%: $(LANE_RESULTS)/6_final.%
+	cp $< $@
 
-.PHONY: signoff gds lef lib netlist spef sdc
-signoff gds lef lib netlist spef sdc:
-	@echo "$@: needs routed layouts of both levels, which the flow does not produce yet" >&2
-	@exit 1
+$(TOP)/final.%: $(TOP_RESULTS)/6_final.%
+	cp $< $@
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+LEVELS := txrs_lane txrs_top
+MODES := full reduced shift
+CORNERS_ALL := ss tt ff
+results_of = $(if $(filter txrs_lane,$(1)),$(LANE_RESULTS),$(TOP_RESULTS))
+level_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
+
+.PHONY: gds lef lib netlist spef sdc handoff
+gds: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds)
+netlist: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v)
+spef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).spef)
+lef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
+lib: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+handoff: gds netlist spef lef lib sdc
+
+$(HANDOFF)/txrs_lane/txrs_lane.%: $(LANE_RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/txrs_top/txrs_top.%: $(TOP_RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+# the lane's views are the ones that the top was built against
+$(HANDOFF)/txrs_lane/txrs_lane.lef: $(LANE_VIEWS)/txrs_lane.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/txrs_lane/txrs_lane_%.lib: $(LANE_VIEWS)/txrs_lane.lef
+	mkdir -p $(@D)
+	cp $(LANE_VIEWS)/txrs_lane_$*.lib $@
+
+# the top's views, one corner per session from the routed top
+define top_view
+	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(TOP_RESULTS)/6_final.odb TXRS_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  TXRS_CORNER=$(1) TXRS_LIBS="$(call level_libs,txrs_top,$(1))" TXRS_SDC=$(TXRS_CONSTRAINTS)/txrs_top/full.sdc \
+	  TXRS_VIEWS=$(HANDOFF)/txrs_top TXRS_DESIGN=txrs_top \
+	  $(call PNR,$(TOP_THREADS)) flow/common/abstract.tcl > $(HANDOFF)/txrs_top/abstract_$(1).log 2>&1 \
+	  || { tail $(HANDOFF)/txrs_top/abstract_$(1).log; exit 1; }
+endef
+
+$(HANDOFF)/txrs_top/txrs_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/common/abstract.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	$(call top_view,ss)
+	$(call top_view,ff)
+	$(call top_view,tt)
+
+$(HANDOFF)/txrs_top/txrs_top_%.lib: $(HANDOFF)/txrs_top/txrs_top.lef
+	test -s $@
+
+$(HANDOFF)/%.sdc: flow/common/write_sdc.tcl $(LANE_SDC) $(TOP_SDC)
+	mkdir -p $(@D)
+	$(eval level := $(word 1,$(subst /, ,$*)))
+	$(eval mode := $(lastword $(subst _, ,$*)))
+	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(level))/6_final.odb TXRS_LIBS="$(call level_libs,$(level),ss)" \
+	  TXRS_SDC=$(TXRS_CONSTRAINTS)/$(level)/$(mode).sdc TXRS_OUT=$@ \
+	  $(call PNR,4) flow/common/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail $(@:.sdc=.log); exit 1; }
+
+# the project's own netlist simulations and flat timing, on the routed levels
+LANE_FINAL_NETLIST := $(LANE_RESULTS)/6_final.v
+TOP_NETLIST := $(TOP_RESULTS)/6_final.v
+include tools/gatesim.mk
+include tb/gate/gate.mk
+include flow/flat/flat.mk
+
+# Sign-off of both levels from a clean checkout: each level to GDS, the command on each, then the project's own
+# reports that the command does not make. It runs outside CI.
+.PHONY: signoff signoff-lane signoff-top
+signoff: signoff-lane signoff-top
+signoff-lane: lane-route $(LANE)/final.def $(LANE)/final.gds
+	$(SIGNOFF) run signoff/txrs_lane.toml -j 4 --out $(BUILD)/signoff/txrs_lane
+signoff-top: top-route $(TOP)/final.def $(TOP)/final.gds
+	$(SIGNOFF) run signoff/txrs_top.toml -j 4 --out $(BUILD)/signoff/txrs_top
