@@ -22,6 +22,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/txrs_lane_ss.lib $(FI
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/txrs_lane_ff.lib $(FIFO_MACRO_LIB)
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/parasitics.tcl
 
+# The lanes' layout is merged from their own routed GDS. The FIFO macros have an abstract but no layout, so
+# their cells stay empty in the merged GDS.
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
 # The floorplan script sizes the die from the lane's LEF and initializes it again,
 # so the outline given here only lets the flow start.
 export CORE_UTILIZATION = 30
@@ -38,7 +43,7 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.27
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -46,7 +51,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
 
@@ -59,9 +64,7 @@ export TXRS_SCAN_NO_END = *stage1*
 export TXRS_SCAN_PORT_EDGE = west
 export TXRS_SCAN_ENABLE_FANOUT = 64
 
-# clock tree and later repair
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# clock tree and routing, in a file of their own so that a change there redoes no placement
+include $(TOP_FLOW)/cts.mk
+
 export OR_SEED = 1

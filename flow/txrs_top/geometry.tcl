@@ -73,8 +73,8 @@ proc txrs_top_geometry {} {
   set clock_channel [txrs_snap_near [txrs_env TXRS_CLOCK_CHANNEL 5.0] $x_grid]
   set dac_strip [txrs_snap_near [txrs_env TXRS_DAC_STRIP 2.0] $row_height]
   set route_channel [txrs_snap_near [txrs_env TXRS_ROUTE_CHANNEL 6.0] $row_height]
-  set pin_channel [txrs_snap_near [txrs_env TXRS_PIN_CHANNEL 6.48] $x_grid]
-  set band_height [txrs_snap_up [expr { $macro_height + [txrs_env TXRS_BAND_MARGIN 1.4] }] $row_height]
+  set pin_channel [txrs_snap_near [txrs_env TXRS_PIN_CHANNEL 8.64] $x_grid]
+  set band_height [txrs_snap_up [expr { $macro_height + [txrs_env TXRS_BAND_MARGIN 7.0] }] $row_height]
   set aspect [txrs_env TXRS_ASPECT 1.5]
   set keepout_x_fraction [expr { 1.0 / 8 }]
   set keepout_y_fraction [expr { 1.0 / 3 }]
@@ -114,21 +114,26 @@ proc txrs_top_geometry {} {
   set band_y0 [expr { $core_y0 + [txrs_snap_up [expr { $lane_y1 + $route_channel - $core_y0 }] $row_height] }]
   set band [list $core_x0 $band_y0 $core_x1 $core_y1]
 
-  # banks 1 and 2 are pushed apart to widen the middle gap
+  # Banks 0 and 3 are centred over their lanes. Banks 1 and 2 are pushed apart as far as each macro's centre
+  # stays above its own lane, which gives the middle gap the room that the NCO needs.
   set bank_width [expr { 4 * $macro_width + 2 * $pin_channel }]
   if { $bank_width > $lane_width + $lane_gap } {
     error "txrs floorplan: a bank ($bank_width um) is wider than a lane pitch"
+  }
+  set bank_xs {}
+  for { set index 0 } { $index < 4 } { incr index } {
+    lassign [lindex $lanes $index] x0 - x1 -
+    switch $index {
+      1 { lappend bank_xs [txrs_snap_up [expr { $x0 - $macro_width / 2 }] $x_grid] }
+      2 { lappend bank_xs [txrs_snap_down [expr { $x1 + $macro_width / 2 - $bank_width }] $x_grid] }
+      default { lappend bank_xs [txrs_snap_near [expr { ($x0 + $x1 - $bank_width) / 2 }] $x_grid] }
+    }
   }
   set banks {}
   set macros {}
   set macro_y [expr { $core_y1 - $macro_height }]
   for { set index 0 } { $index < 4 } { incr index } {
-    lassign [lindex $lanes $index] x0 - x1 -
-    switch $index {
-      1 { set bank_x $x0 }
-      2 { set bank_x [expr { $x1 - $bank_width }] }
-      default { set bank_x [txrs_snap_near [expr { ($x0 + $x1 - $bank_width) / 2 }] $x_grid] }
-    }
+    set bank_x [lindex $bank_xs $index]
     lappend banks [list $bank_x $macro_y [expr { $bank_x + $bank_width }] $core_y1]
     for { set ram 0 } { $ram < 4 } { incr ram } {
       set pair_x [expr { $bank_x + ($ram / 2) * (2 * $macro_width + $pin_channel) }]
