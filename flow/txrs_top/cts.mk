@@ -9,3 +9,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# detailed routing: the nets left in faults are routed again once
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl

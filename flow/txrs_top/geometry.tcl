@@ -116,7 +116,10 @@ proc txrs_top_geometry {} {
 
   # Banks 0 and 3 are centred over their lanes. Banks 1 and 2 are pushed apart as far as each macro's centre
   # stays above its own lane, which gives the middle gap the room that the NCO needs.
-  set bank_width [expr { 4 * $macro_width + 2 * $pin_channel }]
+  # The two middle macros of a bank stand back to back with a small gap, so that each can be moved by up to half
+  # an M5 pitch to centre its pins between M5 tracks (see the macro placement).
+  set back_gap [txrs_env TXRS_MACRO_BACK_GAP 0.048]
+  set bank_width [expr { 4 * $macro_width + 2 * $pin_channel + $back_gap }]
   if { $bank_width > $lane_width + $lane_gap } {
     error "txrs floorplan: a bank ($bank_width um) is wider than a lane pitch"
   }
@@ -136,7 +139,7 @@ proc txrs_top_geometry {} {
     set bank_x [lindex $bank_xs $index]
     lappend banks [list $bank_x $macro_y [expr { $bank_x + $bank_width }] $core_y1]
     for { set ram 0 } { $ram < 4 } { incr ram } {
-      set pair_x [expr { $bank_x + ($ram / 2) * (2 * $macro_width + $pin_channel) }]
+      set pair_x [expr { $bank_x + ($ram / 2) * (2 * $macro_width + $pin_channel + $back_gap) }]
       if { $ram % 2 == 0 } {
         lappend macros [list $index $ram MY $pair_x $macro_y]
       } else {

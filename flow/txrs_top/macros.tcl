@@ -62,3 +62,72 @@ foreach entry [dict get $geometry macros] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# A FIFO macro's pins are 24 nm squares on M4 at its edge. Where an M5 track passes over a pin, the router lands a
+# via on it, and the via's M4 end reaches the macro's blockage (about 800 spacing faults on the four macros that
+# stood so in the first routed run). Each macro is therefore moved by less than half an M5 pitch, so that its pin
+# column lies midway between two M5 tracks; the gap between the middle macros of a bank leaves room for it.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_grid [$block findTrackGrid $m5]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [$m5 getPitch]
+foreach entry [dict get $geometry macros] {
+  lassign $entry bank ram
+  set inst [$block findInst [dict get $fifo_insts "$bank $ram"]]
+  set pin_box {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  if { $pin_box eq "" } {
+    error "txrs macros: [$inst getName] has no connected signal pin"
+  }
+  set centre [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set residue [expr { ($centre - $m5_origin) % $m5_pitch }]
+  set shift [expr { $m5_pitch / 2 - $residue }]
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr { $origin_x + $shift }] $origin_y
+  $inst setPlacementStatus LOCKED
+  puts "txrs macros: [$inst getName] moved [expr { $shift / double($dbu) }] um to put its pins between M5 tracks"
+}
+
+# Between a FIFO macro's pin column and its M4 blockage lies a free margin, where the macro's own M4 supply rails
+# begin. A route that runs past a pin into that margin ends against a rail (three shorts in the first routed runs),
+# so the margin is closed to routing beyond one spacing from the pins.
+set m4 [[ord::get_db_tech] findLayer M4]
+set spacing [$m4 getSpacing]
+foreach entry [dict get $geometry macros] {
+  lassign $entry bank ram orient
+  set inst [$block findInst [dict get $fifo_insts "$bank $ram"]]
+  set blockage_edge {}
+  foreach box [[$inst getMaster] getObstructions] {
+    if { [$box getTechLayer] eq $m4 } {
+      set blockage_edge [$box xMin]
+    }
+  }
+  if { $blockage_edge eq "" } {
+    error "txrs macros: [$inst getName] has no M4 blockage"
+  }
+  set pin_edge 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } {
+      set pin_edge [expr { max($pin_edge, [[$mterm getBBox] xMax]) }]
+    }
+  }
+  set box [$inst getBBox]
+  set width [expr { [$box xMax] - [$box xMin] }]
+  set margin_x0 [expr { $pin_edge + $spacing }]
+  if { $orient eq "R0" } {
+    set x0 [expr { [$box xMin] + $margin_x0 }]
+    set x1 [expr { [$box xMin] + $blockage_edge }]
+  } else {
+    set x0 [expr { [$box xMax] - $blockage_edge }]
+    set x1 [expr { [$box xMax] - $margin_x0 }]
+  }
+  if { $x1 > $x0 } {
+    odb::dbObstruction_create $block $m4 $x0 [$box yMin] $x1 [$box yMax]
+  }
+}
