@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0
+
+# outline at 68% utilization of the lane's placed cell area (9,744 um2), rows and inset included
+[[goal]]
+figure = "die_area_um2"
+max = 14950

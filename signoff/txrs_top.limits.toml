@@ -79,3 +79,8 @@ ir_drop_pct = 2.0
 [[goal]]
 figure = "bench_dac_samples_per_cycle"
 min = 128
+
+# outline set by four lanes at 68%, the macro band, the strip and the 3:2 ratio
+[[goal]]
+figure = "die_area_um2"
+max = 92500
