@@ -102,8 +102,11 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) \
   -o $(CURDIR)/$(LANE_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(LANE_RESULTS)/1_2_yosys.sdc
 
+# cell area of the placed lane, taps, scan flops and repair buffers included (run lane_02); the layout check
+# holds the placed lane within half a point of 68%
+LANE_PLACED_AREA := 9744
 $(LANE)/size.mk: $(LANE)/synth/stats.json flow/txrs_lane/size.py
-	python3 flow/txrs_lane/size.py $< --output $@
+	python3 flow/txrs_lane/size.py $< --placed-area $(LANE_PLACED_AREA) --output $@
 
 $(LANE)/floorplan.stamp: $(LANE)/synth.v $(LANE)/size.mk FORCE
 	@flow/stamp.sh $@ "$(FLOW_DONT_USE)" $(LANE)/synth.v $(LANE)/size.mk $(LANE_SDC) /opt/signoff/sdc.tcl \

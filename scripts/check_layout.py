@@ -13,6 +13,8 @@ LEVELS = {
 }
 UTILIZATION_ABOVE = 3.0
 UTILIZATION_BELOW = 10.0
+# the lane is sized from its placed cell area, so it is held close at placement; routed, its figure is reported
+LANE_PLACED_TOLERANCE = 0.5
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 KEEPOUT_WIDTH_SHARE = 1.0 / 8.0
@@ -802,7 +804,7 @@ def check_routing_config(report, args, target):
                   f"MAX_ROUTING_LAYER = {value} in {args.config} (target {target})")
 
 
-def check_utilization(report, design, level, target):
+def check_utilization(report, design, level, target, stage):
     if not design.rows:
         report.add("FAIL", "utilization", "the DEF has no ROW statements, so the core is unknown")
         return
@@ -829,10 +831,19 @@ def check_utilization(report, design, level, target):
         return
 
     value = 100.0 * cells / placeable
+    if level == "txrs_lane":
+        if stage == "routed":
+            report.add("INFO", "utilization", f"{value:.2f}% of the core routed ({cells:.2f} of {placeable:.2f} um2; "
+                       f"held to {target:.0f}% at placement, with the tree and later repair on top)")
+            return
+        low, high = target - LANE_PLACED_TOLERANCE, target + LANE_PLACED_TOLERANCE
+        report.result("utilization", low <= value <= high,
+                      f"{value:.2f}% of the core ({cells:.2f} of {placeable:.2f} um2; "
+                      f"target {target:.0f}%, accepted {low:.1f} to {high:.1f}%)")
+        return
     low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
-    where = "the core" if level == "txrs_lane" else "the placeable area"
     report.result("utilization", low <= value <= high,
-                  f"{value:.1f}% of {where} ({cells:.2f} of {placeable:.2f} um2; "
+                  f"{value:.1f}% of the placeable area ({cells:.2f} of {placeable:.2f} um2; "
                   f"target {target:.0f}%, accepted {low:.0f} to {high:.0f}%)")
 
 
@@ -1442,7 +1453,7 @@ def run(argv=None):
     if design.unknown_vias:
         report.add("FAIL", "input", f"vias of unknown definition: {sample(sorted(design.unknown_vias))}")
 
-    check_utilization(report, design, level, target["utilization"])
+    check_utilization(report, design, level, target["utilization"], args.stage)
     if level == "txrs_top":
         check_outline(report, design)
         check_keepout(report, design, args.stage)

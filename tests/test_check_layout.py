@@ -108,6 +108,7 @@ def test_top_good_passes(setup):
 def test_routed_cases_pass(setup):
     code, checks, output = lane(setup, "routed", "--stage", "routed")
     assert code == 0 and checks["routed-layers"] == ["PASS"], output
+    assert checks["utilization"] == ["INFO"] and "routed" in output, output
     code, checks, output = top(setup, "routed", "--stage", "routed")
     assert code == 0, output
     assert checks["keepout-wires"] == ["PASS"] and checks["routed-layers"] == ["PASS"], output
@@ -124,6 +125,7 @@ def test_unstitched_chains_fail_unless_stage_says_so(setup):
 
 @pytest.mark.parametrize("case, check", [
     ("util_high", "utilization"),
+    ("util_low", "utilization"),
     ("pin_edge", "pins"),
     ("clock_off", "pins"),
     ("dac_order", "pins"),

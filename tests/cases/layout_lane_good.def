@@ -5,7 +5,7 @@ BUSBITCHARS "[]" ;
 DESIGN txrs_lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 13000 6000 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 190 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 192 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
     - f0 SDFHx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
     - f1 SDFHx1_ASAP7_75t_L + PLACED ( 2430 1080 ) N ;
