@@ -115,7 +115,7 @@ $(LANE)/floorplan.stamp: $(LANE)/synth.v $(LANE)/size.mk FORCE
 
 $(LANE)/place.stamp: FORCE
 	@flow/stamp.sh $@ "" flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/repair.tcl \
-	  flow/common/place_repair.tcl -- $(LANE_RESULTS)/3_1_place_gp_skip_io.odb
+	  flow/common/place_repair.tcl flow/txrs_lane/pre_global_place.tcl -- $(LANE_RESULTS)/3_1_place_gp_skip_io.odb
 
 .PHONY: lane-floorplan lane-place lane-place-reports lane-abstract
 lane-floorplan: $(LANE)/floorplan.stamp

@@ -21,10 +21,31 @@ def drc_markers(text):
 
 
 def overflow(text):
-    lines = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", text)
-    if not lines:
-        raise SystemExit("FAIL input: the global-route log has no overflow line")
-    return int(lines[-1])
+    """Overflow left by the stage's last global route.
+
+    The stage routes once in full and again after each repair, incrementally. A route that ends with overflow
+    says so (GRT-9010 after an incremental route, the last GRT-9038 line and the congestion table's total after
+    the full one); one that ends clean prints no GRT-9010, and an incremental one then warns that it stored no
+    congestion markers (GRT-1279). A route whose outcome the log does not show fails the check.
+    """
+    routes = re.split(r"^global_route\b.*$", text, flags=re.MULTILINE)
+    if len(routes) < 2:
+        lines = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", text)
+        if not lines:
+            raise SystemExit("FAIL input: the global-route log has no overflow line")
+        return int(lines[-1])
+    last = routes[-1]
+    if re.search(r"^global_route\b.*-start_incremental", text, re.MULTILINE) and not last.strip():
+        raise SystemExit("FAIL input: the global-route log ends inside an incremental route")
+    reported = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", last)
+    if reported:
+        return int(reported[-1][1])
+    total = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", last, re.MULTILINE)
+    if total:
+        return int(total[-1])
+    if re.search(r"GRT-1279\] This global route stored no congestion markers", last):
+        return 0
+    raise SystemExit("FAIL input: the last global route of the log shows no overflow figure")
 
 
 def final_figures(text):

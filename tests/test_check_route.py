@@ -50,3 +50,21 @@ def test_listed_miss_stays_open(tmp_path):
     result = run(log="route_grt_overflow.log", pending=pending)
     assert result.returncode == 0
     assert "OPEN overflow" in result.stdout
+
+
+def test_last_route_of_the_stage_decides():
+    result = run(log="route_grt_stages.log")
+    assert result.returncode == 0, result.stdout
+    assert "PASS overflow: 0 tracks" in result.stdout
+
+
+def test_overflow_after_incremental_route_fails():
+    result = run(log="route_grt_stages_overflow.log")
+    assert result.returncode == 1
+    assert "FAIL overflow: 6 tracks" in result.stdout
+
+
+def test_route_without_outcome_fails():
+    result = run(log="route_grt_stages_undecided.log")
+    assert result.returncode != 0
+    assert "shows no overflow figure" in (result.stdout + result.stderr)

@@ -30,6 +30,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.74
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_repair.tcl
