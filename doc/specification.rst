@@ -262,6 +262,61 @@ Clock trees
 
 The lane clock's root is the test mux, which stands with the glitch-free mux at the east end of the strip below lane 3, beside the DAC clock pins. A trunk of four placed buffers (``BUFx12f_ASAP7_75t_SL``) runs west along the strip: one beside the mux, one at the middle of the four lanes, and one midway between each pair of lane pins, so the four ``clk_lane`` pins, at the centres of the lanes' south edges, hang at equal distances from the root. The tree builder then builds the rest from the clock ports. It takes the trunk as it stands, with the lane's own insertion behind each ``clk_lane`` pin (237 ps at the slow corner in the lane's timing model), and balances the top's registers, clock gates and FIFO macros against it, so the route to the banks, the NCO and the loop is its own and not placed by hand. Clock-tree buffers are SLVT, because an LVT tree reached 609 to 656 ps of insertion at the slow corner. Everything after the mux is shared by both rates, so the two modes differ only in the paths from the two pins to the mux. The targets are at most 120 ps of skew across the top and all lanes and at most 650 ps of insertion from the DAC pin, in both functional modes. The clk_host tree has its root at the north edge, over the middle gap, and at most 60 ps of skew over the ingress registers and the 16 write clocks. The tree builder copies no gate of the clock network, because a copy of a test mux's select gate takes ``scan_clk`` through buffers of its own and leaves skew inside its domain in shift. The glitch-free mux's clock gates hang on the DAC clock pins directly, and its select flops on one buffer from each pin, ahead of the lane tree: the tree builder otherwise balances the select flops against the lane tree, and their enables then reach the clock gates late.
 
+The glitch-free mux combines its two gated clocks in a NAND gate of their inverted copies. The requirements allow no phase at the mux output shorter than 370 ps, and half a clk_dac_a period is 370.37 ps, so the path from the clk_dac_a pin must pass a falling edge no slower than a rising one and at most 0.37 ps faster, at SS and at FF. The clk_dac_b path must pass a falling edge no slower than a rising one. The OR gate that the mux had before passed a fall 7.3 ps slower than a rise at SS on the layout of run top_15, and no flavour or size of it met the bound. Each side's clock gate, inverter and NAND input are therefore chosen together, and the flow must not resize or replace them. On the clk_dac_a side they are ``ICGx2_ASAP7_75t_SL`` (module ``clock_gate_slvt``), ``INVx3_ASAP7_75t_SL`` and pin A of ``NAND2xp5_ASAP7_75t_SL``, and on the clk_dac_b side ``ICGx1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R`` and pin B.
+
+The candidates were timed alone by ``scripts/mux_balance.py``, one corner a session: each path from its DAC pin, driven as the constraints drive it, through its cells to the test mux and the trunk's first buffer, with the routed wires of the same nets (``eco/6_final.odb`` of the top, sha256 9ceca86fb8debba6, and its SPEF) and the delays that the rate-switch simulation takes from the SDF. Figures are those of clk_dac_a, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output stage, clk_dac_a side (clk_dac_b side)
+     - SS rise / fall
+     - SS low / high
+     - FF rise / fall
+     - FF low / high
+   * - ``OR2x2_ASAP7_75t_R``, as routed
+     - 56.02 / 63.32
+     - 363.07 / 377.67
+     - 27.86 / 29.66
+     - 368.57 / 372.17
+   * - ``OR2x2_ASAP7_75t_SL``
+     - 47.44 / 49.41
+     - 368.40 / 372.34
+     - 24.85 / 25.11
+     - 370.10 / 370.64
+   * - ``NOR2x1p5_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 69.14 / 69.02
+     - 370.49 / 370.25
+     - 33.64 / 32.77
+     - 371.24 / 369.50
+   * - ``INVx1_ASAP7_75t_R``, ``NAND2x1_ASAP7_75t_R``
+     - 60.89 / 57.98
+     - 373.28 / 367.46
+     - 29.69 / 27.56
+     - 372.50 / 368.24
+   * - ``INVx1_ASAP7_75t_R``, B of ``NAND2xp5_ASAP7_75t_R``
+     - 56.13 / 55.79
+     - 370.70 / 370.04
+     - 26.96 / 26.99
+     - 370.34 / 370.40
+   * - ``ICGx1_ASAP7_75t_SL``, ``INVx1_ASAP7_75t_SL``, A of ``NAND2xp5_ASAP7_75t_SL`` (``INVx2_ASAP7_75t_R``)
+     - 37.64 / 37.31
+     - 370.70 / 370.04
+     - 20.94 / 20.68
+     - 370.63 / 370.11
+   * - ``ICGx2p67DC_ASAP7_75t_SL``, ``INVx2_ASAP7_75t_L``, B of ``NAND2x2_ASAP7_75t_SL`` (the same)
+     - 46.22 / 45.92
+     - 370.67 / 370.07
+     - 25.35 / 25.14
+     - 370.58 / 370.16
+   * - ``ICGx2_ASAP7_75t_SL``, ``INVx3_ASAP7_75t_SL``, A of ``NAND2xp5_ASAP7_75t_SL`` (``INVx1_ASAP7_75t_R``), chosen
+     - 38.40 / 38.13
+     - 370.64 / 370.10
+     - 21.56 / 21.43
+     - 370.50 / 370.24
+
+The last three meet both bounds at both corners, also without wires, and so do their clk_dac_b paths. The last is chosen for the rate-switch test. It keeps at least 0.10 ps from either bound in every case, where the first of the three keeps 0.04 ps. With every delay rounded to 1 ps, as that simulation takes it, its rise and fall come out equal at both corners, where the second is 2 ps apart at FF. Its clk_dac_b path passes a fall 0.17 ps (FF) to 0.99 ps (SS) faster than a rise. The margin needs short wires from each inverter to the NAND gate. With the routed wire of the test mux output (1.08 fF, against 0.08 fF from the clock gate to the inverter) in their place, the clk_dac_a fall came out 0.42 ps faster than the rise at SS and 0.43 ps at FF, past the bound.
+
 Measured flat across the routed top and its four lanes (run top_15, ``make flat``), the lane clock reaches 54,978 sinks with 78.4 ps of skew and 580.5 ps of insertion at SS in the full mode (75.9 ps and 379.0 ps at FF), and 579.2 ps of insertion at SS in the reduced mode. clk_host has at most 16.1 ps of skew over its 1,166 sinks.
 
 Frequency-tracking loop

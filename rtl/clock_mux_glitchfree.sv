@@ -15,6 +15,8 @@ module clock_mux_glitchfree (
   logic enable_b;
   logic gated_a;
   logic gated_b;
+  logic inverted_a;
+  logic inverted_b;
 
   // each side asks only while the other side's enable is low
   assign request_a = !select_b && !enable_b;
@@ -42,7 +44,10 @@ module clock_mux_glitchfree (
     end
   end
 
-  clock_gate u_gate_a (
+  // gated_a | gated_b, as a NAND of the inverted gate outputs. Each side's clock gate, inverter and NAND input are
+  // matched so that a falling edge passes no slower than a rising one, and on the clk_dac_a side at most 0.37 ps
+  // faster, at SS and FF. None of these cells may be resized or replaced.
+  clock_gate_slvt u_gate_a (
     .clk(clk_a),
     .enable(enable_a),
     .test_enable(test_enable),
@@ -56,10 +61,38 @@ module clock_mux_glitchfree (
     .gated_clk(gated_b)
   );
 
-  OR2x2_ASAP7_75t_R u_or (
+  INVx3_ASAP7_75t_SL u_inv_a (
     .A(gated_a),
-    .B(gated_b),
+    .Y(inverted_a)
+  );
+
+  INVx1_ASAP7_75t_R u_inv_b (
+    .A(gated_b),
+    .Y(inverted_b)
+  );
+
+  NAND2xp5_ASAP7_75t_SL u_nand (
+    .A(inverted_a),
+    .B(inverted_b),
     .Y(clk_out)
+  );
+
+endmodule
+
+// clk_dac_a's clock gate, in SLVT at twice the drive. It is kept apart from clock_gate, which the lanes share,
+// so that the lanes' sources stay unchanged.
+module clock_gate_slvt (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_SL u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
   );
 
 endmodule

@@ -178,7 +178,7 @@ def test_summary_fails_on_missing_session(tmp_path):
 def test_summary_fails_on_session_error(tmp_path):
     folder = session(tmp_path, "full", "ss")
     with (folder / "session.log").open("a") as log:
-        log.write("[ERROR STA-0123] txrs_top: no single pin matches u_clocks/u_lane_mux/u_or/B\n")
+        log.write("[ERROR STA-0123] txrs_top: no single pin matches u_clocks/u_lane_mux/u_nand/B\n")
     result = flat_summary(tmp_path)
     assert result.returncode == 1
     assert "reports a failure" in result.stdout

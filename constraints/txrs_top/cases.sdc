@@ -14,14 +14,14 @@ proc txrs_leaf_pin {path} {
 # lane clock mux
 switch -- $::txrs_mode {
   full - flow {
-    # u_or/B carries clk_dac_b from u_gate_b. Holding it low leaves clk_dac_a alone on the lane clock. The ICG
-    # enables are not used because the timer ignores ENA=0 and stops every rising edge at ENA=1.
-    set_case_analysis 0 [txrs_leaf_pin u_clocks/u_lane_mux/u_or/B]
+    # u_nand/B carries clk_dac_b, inverted by u_inv_b. Holding it high leaves clk_dac_a alone on the lane clock.
+    # The ICG enables are not used because the timer ignores ENA=0 and stops every rising edge at ENA=1.
+    set_case_analysis 1 [txrs_leaf_pin u_clocks/u_lane_mux/u_nand/B]
   }
   reduced {
-    # u_or/A carries clk_dac_a from u_gate_a. Holding it low leaves clk_dac_b alone on the lane clock, for the
-    # same reason as in the full mode.
-    set_case_analysis 0 [txrs_leaf_pin u_clocks/u_lane_mux/u_or/A]
+    # u_nand/A carries clk_dac_a, inverted by u_inv_a. Holding it high leaves clk_dac_b alone on the lane clock,
+    # for the same reason as in the full mode.
+    set_case_analysis 1 [txrs_leaf_pin u_clocks/u_lane_mux/u_nand/A]
   }
 }
 

@@ -122,7 +122,7 @@ if {$mode in {full reduced}} {
 
   # The lane clock starts at the output of the glitch-free mux. The mux's own flops sit ahead of it on the
   # DAC clock, and they are written as 'ahead' lines, apart from the sinks.
-  set lane_root [txrs_leaf_pin u_clocks/u_lane_mux/u_or/Y]
+  set lane_root [txrs_leaf_pin u_clocks/u_lane_mux/u_nand/Y]
   array unset behind
   foreach pin [get_fanout -from $lane_root -flat] {
     set behind([get_full_name $pin]) 1

@@ -123,3 +123,16 @@ puts [format "txrs floorplan: lane %.3f x %.3f um, gap %.3f, clock channel %.3f,
 puts [format "txrs floorplan: band %.3f um, pin channel %.3f, west column %.3f, placeable %.0f um2, %.0f um2 of cells at 62%%" \
   [dict get $geometry band_height] [dict get $geometry pin_channel] [dict get $geometry west_column] \
   $placeable [expr { 0.62 * $placeable }]]
+
+# The glitch-free mux's inverters and NAND are a matched set whose rise and fall delays cancel (the
+# specification, section Clock trees): no repair may resize, replace or buffer them.
+foreach name {u_clocks.u_lane_mux.u_inv_a u_clocks.u_lane_mux.u_inv_b u_clocks.u_lane_mux.u_nand} {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "txrs floorplan: no instance $name"
+  }
+  $inst setDoNotTouch 1
+}
+foreach name {u_clocks.u_lane_mux.u_inv_a u_clocks.u_lane_mux.u_inv_b} {
+  [[[$block findInst $name] findITerm Y] getNet] setDoNotTouch 1
+}

@@ -39,7 +39,7 @@ foreach port {clk_dac_a clk_dac_b} {
     error "txrs mux clocks: [llength $flops] select flops of the mux found for $port, 2 expected"
   }
 
-  # the clock gate on the port itself, so that nothing but the gate and the OR gate shapes the lane clock
+  # the clock gate on the port itself, so that only the gate, its inverter and the NAND gate shape the lane clock
   set clock_pin [$gate findITerm CLK]
   if { [$clock_pin getNet] ne $port_net } {
     $clock_pin disconnect

@@ -17,6 +17,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 OUTPUT_PINS = {"Y", "GCLK", "QN", "Q", "H", "L", "CON", "SN"}
 REPEATERS = ("BUF", "HB", "INV")
+INVERTING = ("INV", "CKINV", "NAND", "NOR")
 
 
 def fail(message):
@@ -78,27 +79,32 @@ def probe(args):
     paths = []
 
     # glitch-free mux and test mux
-    mux = "u_clocks.u_lane_mux.u_or"
+    mux = "u_clocks.u_lane_mux.u_nand"
     test = "u_clocks.u_lane_test_mux.u_select"
-    or_cell, or_pins = netlist.cell(mux, r"OR2x\w+")
+    nand_cell, nand_pins = netlist.cell(mux, r"NAND2x\w+")
     test_cell, test_pins = netlist.cell(test, r"AO22x\w+")
-    middle, net, inversions = netlist.back(test_pins["B2"], {or_pins["Y"]})
-    if net != or_pins["Y"] or inversions % 2:
-        fail(f"the test mux input B2 does not follow the glitch-free mux output {or_pins['Y']}")
+    middle, net, inversions = netlist.back(test_pins["B2"], {nand_pins["Y"]})
+    if net != nand_pins["Y"] or inversions % 2:
+        fail(f"the test mux input B2 does not follow the glitch-free mux output {nand_pins['Y']}")
 
-    # DAC clock ports to the mux
-    for side, port in (("a", "clk_dac_a"), ("b", "clk_dac_b")):
+    # DAC clock ports through each side's clock gate and inverter to its NAND input
+    for side, port, mux_input in (("a", "clk_dac_a", "A"), ("b", "clk_dac_b", "B")):
         gate = f"u_clocks.u_lane_mux.u_gate_{side}.u_icg"
         gate_cell, gate_pins = netlist.cell(gate, r"ICGx\w+")
         chain, net, inversions = netlist.back(gate_pins["CLK"], {port})
         if net != port or inversions % 2:
             fail(f"{gate}/CLK is not driven from port {port} through buffers")
+        inverter = f"u_clocks.u_lane_mux.u_inv_{side}"
+        inverter_cell, inverter_pins = netlist.cell(inverter, r"INVx\w+")
         gated = gate_pins["GCLK"]
-        mux_input = "A" if side == "a" else "B"
-        between, net, inversions = netlist.back(or_pins[mux_input], {gated})
+        ahead, net, inversions = netlist.back(inverter_pins["A"], {gated})
         if net != gated or inversions % 2:
-            fail(f"{mux}/{mux_input} does not follow {gate}/GCLK")
-        hops = chain + [[gate, gate_cell, "CLK", "GCLK"]] + between + [[mux, or_cell, mux_input, "Y"]]
+            fail(f"{inverter}/A does not follow {gate}/GCLK")
+        between, net, inversions = netlist.back(nand_pins[mux_input], {inverter_pins["Y"]})
+        if net != inverter_pins["Y"] or inversions % 2:
+            fail(f"{mux}/{mux_input} does not follow {inverter}/Y")
+        hops = chain + [[gate, gate_cell, "CLK", "GCLK"]] + ahead + [[inverter, inverter_cell, "A", "Y"]] + between \
+            + [[mux, nand_cell, mux_input, "Y"]]
         paths.append({"name": f"{port} to the mux output", "source": port, "hops": hops, "sink": None})
 
     # mux to every lane
@@ -114,7 +120,7 @@ def probe(args):
                       "sink": f"{lane}/clk_lane"})
 
     # monitor probes
-    escaped = "\\u_clocks.u_lane_mux.u_or "
+    escaped = "\\u_clocks.u_lane_mux.u_nand "
     defines = [f"`define SWITCH_MUX_OUT {args.scope}.{escaped}.Y"]
     defines += [f"`define SWITCH_LANE_CLOCK_{index} {args.scope}.{lane}.clk_lane" for index, lane in enumerate(lanes)]
     args.output.parent.mkdir(parents=True, exist_ok=True)
@@ -211,7 +217,7 @@ def path_delays(path, wires, arcs):
             total += wires[(at, target)][min(edge, len(wires[(at, target)]) - 1)]
             if cell is None:
                 break
-            if cell.startswith("INV"):
+            if cell.startswith(INVERTING):
                 edge = 1 - edge
             values = [late(value) for value in arcs.get(name, {}).get((pin_in, pin_out), [])]
             values = [value for value in values if value is not None]

@@ -4,7 +4,7 @@
 `ifdef SWITCH_NETLIST
 `include "probes.svh"
 `else
-`define SWITCH_MUX_OUT txrs_tb.dut.u_clocks.u_lane_mux.u_or.Y
+`define SWITCH_MUX_OUT txrs_tb.dut.u_clocks.u_lane_mux.u_nand.Y
 `define SWITCH_LANE_CLOCK_0 txrs_tb.dut.u_lane0.clk_lane
 `define SWITCH_LANE_CLOCK_1 txrs_tb.dut.u_lane1.clk_lane
 `define SWITCH_LANE_CLOCK_2 txrs_tb.dut.u_lane2.clk_lane
