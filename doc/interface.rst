@@ -116,6 +116,26 @@ AHB-Lite slave
 
 The slave serves 32-bit single transfers (``ahb_hsize`` 2, ``ahb_htrans`` NONSEQ or SEQ). Every access to a lane, host or receive register inserts wait states while it is handed to that domain and back, typically 3 to 6 clk_ahb cycles. An ERROR response takes two cycles, as AHB-Lite requires. ``ahb_hreadyout`` is low while ``rst_ahb_n`` is asserted.
 
+``ahb_hrdata`` is driven by a register that is loaded only at the clk_ahb edges below and holds its value in every other cycle. AHB-Lite asks for valid data only in the last cycle of a read's data phase, and the specification adds zero in reset. The other rows give the RTL's load points, where the specification is silent, so that the value is known in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``ahb_hrdata``
+   * - slave in reset, from the first clk_ahb edge after ``rst_ahb_n`` falls
+     - zero, held after release until the next load
+   * - data phase of a read of ID (one cycle)
+     - 0x54585253, loaded at the edge that ends the address phase
+   * - last cycle of the data phase of a read of a lane, host or receive register with OKAY
+     - the read data, loaded at the edge that ends the wait states
+   * - wait states of any transfer
+     - the value of the cycle before, unchanged
+   * - last cycle of the data phase of a write of CTRL to STATUS (0x04 to 0x2C) with OKAY
+     - zero, loaded at the edge that ends the wait states
+   * - other writes, both cycles of an ERROR response, idle cycles and cycles of transfers to other slaves
+     - the value of the cycle before, unchanged
+
 Registers
 ---------
 
@@ -153,8 +173,8 @@ Where requests meet
      - The write is done there with its full value or not at all. The request's address, data and direction flops have no reset, so they stay stable until captured.
    * - ``rst_ahb_n`` asserted during a read
      - The read data is lost. The master's data phase gets ERROR after release if its address phase was recorded.
-   * - A write of CTRL.buildout while a build-out is pending
-     - Merged: one build-out is taken.
+   * - A write of CTRL.buildout, or a reference switch, while a build-out is pending
+     - Merged: one build-out is taken, BO_COUNT rises by one, and each switch is counted.
    * - A write of CTRL.buildout, or a reference switch, during a rate switch
      - Independent. The build-out is taken at the first NCO carry with enough fill, whichever clock is running.
    * - A reference switch during a clk_rx reset
@@ -164,9 +184,11 @@ Where requests meet
    * - A build-out with a snapshot in flight
      - The snapshot is discarded and the next one reloads the offset. The integrator is kept.
    * - An underflow while a build-out is pending
-     - Zero words are fed and STATUS.underflow is set until the fill reaches BO_DEPTH, when the build-out is taken.
+     - Each carry that finds the fill at zero passes a zero word and sets STATUS.underflow, and every other carry reads the next word as usual. The build-out is taken at the first carry at which the fill is at least BO_DEPTH. STATUS.underflow stays set until it is cleared.
    * - A write of 1 to STATUS.underflow in the cycle of a new underflow
      - The bit stays set.
+   * - A new step target less than 40 cycles before an apply strobe (interval cycle 768)
+     - The step and its multiples are swapped in together, and only at a strobe at which the multiples of the newest target are complete. A target whose multiples are not complete in time leaves the step in use unchanged at that strobe, and it is applied at the next strobe unless a newer target replaces it first.
    * - A write of STEP_FULL or STEP_REDUCED between loop updates
      - The target becomes the new nominal step plus the last correction, applied at the next apply strobe (interval cycle 768) at which the NCO's multiples are complete.
    * - A write of CTRL.loop_en

@@ -41,9 +41,20 @@ module txrs_tb;
     #0.287;
     forever #(period_host / 2.0) clk_host = ~clk_host;
   end
+
+  // clk_rx may be held low, while the receive phase keeps moving, to make a late loop update
+  bit rx_hold = 1'b0;
+  bit held_half = 1'b0;
+  longint unsigned rx_accumulator = 0;
+  longint unsigned rx_increment = 0;
   initial begin
     #0.413;
-    forever #(period_rx / 2.0) clk_rx = ~clk_rx;
+    forever begin
+      #(period_rx / 2.0);
+      if (!rx_hold || clk_rx) clk_rx = ~clk_rx;
+      else if (held_half) rx_accumulator = rx_accumulator + rx_increment;
+      held_half = !held_half;
+    end
   end
   initial begin
     #0.571;
@@ -162,23 +173,28 @@ module txrs_tb;
   int epoch_start = -1;
   int unsigned host_sent = 0;
 
-  function automatic void record_obs();
+  realtime rise_a = 0;
+  realtime rise_b = 0;
+
+  always @(posedge clk_dac_b) rise_b = $realtime;
+
+  function automatic void record_obs(int from_clock);
     if (epoch_mark) begin
       epoch_mark = 1'b0;
       epoch_start = reference.n_obs;
       reference.add_event(EV_EPOCH, 0);
     end
-    reference.record(dac_xi, dac_xq, dac_yi, dac_yq, host_sent, $realtime);
+    reference.record(dac_xi, dac_xq, dac_yi, dac_yq, host_sent, $realtime, from_clock == SAMPLE_A ? rise_a : rise_b);
     last_dac = {dac_yq, dac_yi, dac_xq, dac_xi};
   endfunction
 
   function automatic void sample_edge(int from_clock);
     if (!recording) return;
     if (sample_mode == SAMPLE_DETECT) begin
-      if ({dac_yq, dac_yi, dac_xq, dac_xi} != last_dac) record_obs();
+      if ({dac_yq, dac_yi, dac_xq, dac_xi} != last_dac) record_obs(from_clock);
       if ($realtime >= detect_until && from_clock == detect_target) sample_mode = detect_target;
     end else if (sample_mode == from_clock) begin
-      record_obs();
+      record_obs(from_clock);
     end
   endfunction
 
@@ -187,6 +203,7 @@ module txrs_tb;
 
   // NCO cycle 0 starts at the second clk_dac_a edge after rst_dac_n rises
   always @(posedge clk_dac_a) begin
+    rise_a = $realtime;
     if (epoch_wait > 0) begin
       epoch_wait--;
       if (epoch_wait == 0) epoch_mark = 1'b1;
@@ -239,9 +256,13 @@ module txrs_tb;
   int host_stall_percent = 5;
   bit host_offered = 1'b0;
   bit host_ready_seen = 1'b0;
+  realtime host_edge_time = 0;
 
   always @(negedge clk_host) begin
-    if (host_offered && host_ready_seen) host_sent++;
+    if (host_offered && host_ready_seen) begin
+      reference.note_host(host_sent, host_edge_time);
+      host_sent++;
+    end
     host_ready_seen = (host_ready === 1'b1);
     host_offered = host_enable && ((next_random() % 100) >= host_stall_percent);
     host_valid = host_offered;
@@ -250,7 +271,6 @@ module txrs_tb;
 
   // host_ready rules of the Resets section
   bit checks_armed = 1'b0;
-  realtime host_edge_time = 0;
   int dac_fall_edges = -1;
   int dac_release_edges = -1;
   int host_release_edges = -1;
@@ -299,8 +319,6 @@ module txrs_tb;
   end
 
   // receive phase drive: 32.32 accumulator, one step per clk_rx cycle
-  longint unsigned rx_accumulator = 0;
-  longint unsigned rx_increment = 0;
   localparam int MAX_RX = 40000;
   logic [31:0] rx_history [MAX_RX];
   realtime rx_time [MAX_RX];
@@ -344,6 +362,63 @@ module txrs_tb;
     if (trace_ahb) $display("  ahb t=%0.1f sel %b addr %h trans %b write %b size %0d ready %b | readyout %b resp %b rdata %h",
                             $realtime, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hready,
                             ahb_hreadyout, ahb_hresp, ahb_hrdata);
+
+  // ahb_hrdata in every clk_ahb cycle. The bus inputs are taken at the rising edge, and the outputs 200 ps after
+  // the falling edge, once the bench has driven that edge.
+  bit hrdata_armed = 1'b0;
+  logic [31:0] hrdata_held = '0;
+  bit hready_before = 1'b0;
+  bit edge_reset = 1'b0;
+  bit edge_address = 1'b0;
+  bit edge_write;
+  logic [7:0] edge_offset;
+  logic [2:0] edge_size;
+  bit phase_open = 1'b0;
+  bit phase_write;
+  logic [7:0] phase_offset;
+  logic [2:0] phase_size;
+  int hrdata_cycles = 0;
+
+  always @(posedge clk_ahb) begin
+    edge_reset = !rst_ahb_n;
+    edge_address = ahb_hsel && ahb_htrans[1] && hready_before;
+    edge_write = ahb_hwrite;
+    edge_offset = ahb_haddr;
+    edge_size = ahb_hsize;
+    if (edge_reset) hrdata_armed = 1'b1;
+  end
+
+  always @(negedge clk_ahb) begin
+    logic [31:0] expected;
+    #0.2;
+    if (hrdata_armed) begin
+      expected = hrdata_held;
+      if (edge_reset) begin
+        phase_open = 1'b0;
+        expected = '0;
+      end else begin
+        if (edge_address) begin
+          phase_open = 1'b1;
+          phase_write = edge_write;
+          phase_offset = edge_offset;
+          phase_size = edge_size;
+        end
+        if (phase_open && ahb_hreadyout === 1'b1) begin
+          if (ahb_hresp === 1'b0 && !phase_write) expected = ahb_hrdata;
+          if (ahb_hresp === 1'b0 && phase_write && phase_size == 3'd2 && phase_offset >= ADDR_CTRL &&
+              phase_offset <= ADDR_STATUS + 8'd3)
+            expected = '0;
+          phase_open = 1'b0;
+        end
+      end
+      hrdata_cycles++;
+      if (ahb_hrdata !== expected)
+        fail($sformatf("ahb_hrdata 0x%08x, expected 0x%08x (%s)", ahb_hrdata, expected,
+                       pick(edge_reset, "slave in reset", pick(phase_open, "data phase not finished", "no read finished in this cycle"))));
+      hrdata_held = ahb_hrdata;
+    end
+    hready_before = (ahb_hready === 1'b1);
+  end
 
   // one process drives the bus, so the protocol is elaborated once
   bit bus_request = 1'b0;
@@ -604,6 +679,9 @@ module txrs_tb;
     expect_equal({where, " UPDATES"}, values[0], {16'(loop_model.reloads), 16'(loop_model.updates)});
   endtask
 
+  // steps of about 0.53, 0.66 and 0.79
+  localparam logic [31:0] LANE_STEPS [3] = '{32'h87AE_147B, 32'hA8F5_C28F, 32'hCA3D_70A4};
+
   // runs
   task automatic run_workload();
     logic [31:0] value;
@@ -616,7 +694,24 @@ module txrs_tb;
     reg_expect(ADDR_STEP_EFF, 32'hFFFF_FFFF, STEP_RESET);
     reg_expect(ADDR_STATUS, STATUS_UNDERFLOW | STATUS_RUNNING, STATUS_RUNNING);
     reg_read(ADDR_FIFO_FILL, value);
-    $display("  lane-side fill %0d words at the end", value);
+    $display("  lane-side fill %0d words at the end of the steady window", value);
+
+    // After the steady window, steps that put output 11 on every index from 5 to 9, a build-out and a lane
+    // reset, because this is the only run of the lane partition's own sign-off.
+    foreach (LANE_STEPS[n]) begin
+      next_interval(100, 300);
+      write_step(1'b0, LANE_STEPS[n]);
+      wait_interval(880, 1000);
+      reg_expect(ADDR_STEP_EFF, 32'hFFFF_FFFF, LANE_STEPS[n]);
+    end
+    next_interval(100, 300);
+    reference.add_event(EV_BUILDOUT, 0);
+    reg_write(ADDR_CTRL, ctrl_shadow | CTRL_BUILDOUT);
+    wait_lane_cycles(300);
+    pulse_lane_reset(12.0);
+    wait_lane_cycles(20);
+    wait_running(2000);
+    wait_lane_cycles(300);
     reference.check_outputs();
     $display("FIGURE dac_samples_per_cycle %0d", reference.steady_correct / (reference.steady_to - reference.steady_from));
     $display("FIGURE cycles %0d", reference.n_obs);
@@ -864,6 +959,241 @@ module txrs_tb;
     reg_expect(ADDR_STATUS, STATUS_UNDERFLOW, 32'h0);
     reference.check_outputs();
     shift_pause();
+  endtask
+
+  // A build-out request while the fill is below BO_DEPTH. The reference follows it carry by carry until the
+  // take, which it may place from the request on and must place once the write has completed.
+  task automatic request_pending_buildout(int depth);
+    int event_number;
+    event_number = reference.n_ev;
+    reference.add_event(EV_BUILDOUT_PENDING, longint'(depth));
+    reg_write(ADDR_CTRL, ctrl_shadow | CTRL_BUILDOUT);
+    reference.ev_arg[event_number] = {32'(reference.n_obs), 32'(depth)};
+  endtask
+
+  task automatic drain_below(int words);
+    logic [31:0] fill;
+    host_enable = 1'b0;
+    forever begin
+      reg_read(ADDR_FIFO_FILL, fill);
+      if (fill[7:0] < words) break;
+    end
+  endtask
+
+  task automatic wait_taken(int limit_cycles);
+    logic [31:0] status;
+    int start;
+    start = reference.n_obs;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (!(status & STATUS_PENDING)) break;
+      if (reference.n_obs - start > limit_cycles) begin
+        fail("STATUS.build-out pending still set");
+        break;
+      end
+      wait_lane_cycles(20);
+    end
+  endtask
+
+  // three requests while one build-out is pending: one build-out, one switch counted
+  task automatic run_merged();
+    logic [31:0] bo_before;
+    bring_up(1'b1);
+    wait_running(2000);
+    wait_lane_cycles(600);
+    reg_read(ADDR_BO_COUNT, bo_before);
+    drain_below(40);
+    host_enable = 1'b1;
+    request_pending_buildout(int'(BO_DEPTH_RESET));
+    reg_expect(ADDR_STATUS, STATUS_PENDING, STATUS_PENDING);
+    pulse_ref_switch(3);
+    reg_write(ADDR_CTRL, ctrl_shadow | CTRL_BUILDOUT);
+    reg_expect(ADDR_STATUS, STATUS_PENDING, STATUS_PENDING);
+    wait_taken(3000);
+    wait_lane_cycles(300);
+    reg_expect(ADDR_BO_COUNT, 32'hFFFF, bo_before + 1);
+    reg_expect(ADDR_RX_STATUS, 32'hF, 32'h1);
+    reg_expect(ADDR_STATUS, STATUS_UNDERFLOW | STATUS_PENDING | STATUS_RUNNING, STATUS_RUNNING);
+    reference.check_outputs();
+  endtask
+
+  // an underflow while a build-out is pending: zero words only while the fill is zero, then the take
+  task automatic run_bopending();
+    logic [31:0] bo_before, fill;
+    bring_up(1'b1);
+    wait_running(2000);
+    wait_lane_cycles(600);
+    reg_read(ADDR_BO_COUNT, bo_before);
+    drain_below(40);
+    request_pending_buildout(int'(BO_DEPTH_RESET));
+    reg_expect(ADDR_STATUS, STATUS_PENDING, STATUS_PENDING);
+    forever begin
+      reg_read(ADDR_FIFO_FILL, fill);
+      if (fill[7:0] == 0) break;
+    end
+    wait_lane_cycles(200);
+    reg_expect(ADDR_STATUS, STATUS_UNDERFLOW | STATUS_PENDING | STATUS_RUNNING,
+               STATUS_UNDERFLOW | STATUS_PENDING | STATUS_RUNNING);
+    @(negedge clk_host);
+    host_enable = 1'b1;
+    wait_taken(3000);
+    wait_lane_cycles(300);
+    reg_expect(ADDR_BO_COUNT, 32'hFFFF, bo_before + 1);
+    reg_expect(ADDR_STATUS, STATUS_UNDERFLOW | STATUS_PENDING | STATUS_RUNNING, STATUS_UNDERFLOW | STATUS_RUNNING);
+    reg_write(ADDR_STATUS, STATUS_UNDERFLOW);
+    wait_lane_cycles(300);
+    reg_expect(ADDR_STATUS, STATUS_UNDERFLOW, 32'h0);
+    reference.check_outputs();
+  endtask
+
+  // STATUS.underflow written near the last underflow of a stretch. The lane side takes the write somewhere
+  // between its address phase and the end of its data phase, so a trial is judged only where that whole span
+  // lies before an underflow (bit set) or after the last one (bit clear).
+  localparam int W1C_TRIALS = 10;
+
+  task automatic run_w1c();
+    realtime write_from [W1C_TRIALS];
+    realtime write_to [W1C_TRIALS];
+    realtime read_at [W1C_TRIALS];
+    bit outcome [W1C_TRIALS];
+    logic [31:0] status, fill;
+    real offset, event_from, event_to;
+    // offset: start of the write against the host resume, in ns
+    int set_trials, clear_trials, open_trials;
+    host_stall_percent = 0;
+    bring_up(1'b1);
+    wait_running(2000);
+    wait_lane_cycles(400);
+    for (int trial = 0; trial < W1C_TRIALS; trial++) begin
+      host_enable = 1'b0;
+      forever begin
+        reg_read(ADDR_FIFO_FILL, fill);
+        if (fill[7:0] == 0) break;
+      end
+      wait_lane_cycles(40);
+      offset = -24.0 + 4.0 * trial;
+      fork
+        begin
+          if (offset < 0.0) #(-offset);
+          @(negedge clk_host);
+          reference.add_event(EV_HOST_RESUME, host_sent);
+          host_enable = 1'b1;
+        end
+      join_none
+      if (offset > 0.0) #(offset);
+      // the request crosses two lane flops and the acknowledge two clk_ahb flops
+      write_from[trial] = $realtime + 2.0 * period_dac_a;
+      reg_write(ADDR_STATUS, STATUS_UNDERFLOW);
+      write_to[trial] = $realtime - 2.0 * period_ahb;
+      wait_lane_cycles(60);
+      reg_read(ADDR_STATUS, status);
+      read_at[trial] = $realtime;
+      outcome[trial] = status[2];
+      reg_write(ADDR_STATUS, STATUS_UNDERFLOW);
+      wait_lane_cycles(200);
+    end
+    reference.check_outputs();
+
+    // judge each trial against the underflows that the output shows
+    set_trials = 0;
+    clear_trials = 0;
+    open_trials = 0;
+    for (int trial = 0; trial < W1C_TRIALS; trial++) begin
+      bit must_set, may_set;
+      must_set = 1'b0;
+      may_set = 1'b0;
+      for (int z = 0; z < reference.n_zero_carries; z++) begin
+        event_from = reference.cycle_start(reference.zero_carries[z] + 1);
+        event_to = reference.cycle_start(reference.zero_carries[z] + 2);
+        if (event_to < read_at[trial]) begin
+          if (event_from > write_to[trial]) must_set = 1'b1;
+          if (event_to > write_from[trial]) may_set = 1'b1;
+        end
+      end
+      checks++;
+      if (must_set) set_trials++;
+      else if (!may_set) clear_trials++;
+      else open_trials++;
+      $display("  W1C trial %0d: write taken from %0.3f to %0.3f ns, STATUS.underflow %0d, %s", trial, write_from[trial], write_to[trial],
+               outcome[trial], pick(must_set, "an underflow after the write", pick(may_set, "last underflow inside the write", "no underflow after the write")));
+      if (must_set && !outcome[trial]) fail($sformatf("W1C trial %0d: STATUS.underflow clear after an underflow that followed the write", trial));
+      if (!may_set && outcome[trial]) fail($sformatf("W1C trial %0d: STATUS.underflow set with no underflow after the write", trial));
+    end
+    $display("  W1C trials: %0d before the last underflow, %0d after it, %0d not decided by the ports", set_trials, clear_trials, open_trials);
+    checks++;
+    if (set_trials == 0 || clear_trials == 0) fail("the W1C trials did not straddle the end of the underflow");
+  endtask
+
+  // Late step targets. With the specified clocks the update ends about 40 cycles into the interval, so the
+  // run holds clk_rx low from before the snapshot request until interval cycle RELEASE, which moves the update
+  // and its target towards the apply strobe in cycle 768. At each strobe the step in use must be the one
+  // before it or the newest target, and the output follows the read-back step from the cycle after.
+  localparam int LATE_TRIALS = 8;
+  localparam int LATE_RELEASE [LATE_TRIALS] = '{600, 615, 625, 630, 635, 640, 645, 780};
+
+  task automatic run_steplate();
+    logic [31:0] values [8];
+    logic [31:0] step_before, step_now, target;
+    int applied, kept, strobe;
+    bring_up(1'b1);
+    rx_increment = rx_rate(STEP_RESET, 40.0);
+    wait_running(2000);
+    write_gains(1'b0, TEST_GAIN_P, TEST_GAIN_I);
+    update_window();
+    read_loop(values);
+    loop_sync(values);
+    set_ctrl(CTRL_LOOP_EN);
+    loop_model.reload_mark = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      loop_interval(1'b1, $sformatf("closed %0d", n), values);
+      track_step(loop_model.step_eff, 1'b1);
+    end
+    step_before = loop_model.step_eff;
+    applied = 0;
+    kept = 0;
+    for (int trial = 0; trial < LATE_TRIALS; trial++) begin
+      wait_interval(1000, 1010);
+      rx_hold = 1'b1;
+      next_interval(LATE_RELEASE[trial], LATE_RELEASE[trial] + 2);
+      rx_hold = 1'b0;
+      wait_interval(880, 900);
+      strobe = ((lane_cycle() / 1024) * 1024) + STEP_APPLY_CYCLE + 1;
+      reg_read(ADDR_STEP_EFF, step_now);
+      read_loop(values);
+      checks++;
+      if (values[0][15:0] != 16'(loop_model.updates + 1)) begin
+        fail($sformatf("late trial %0d: UPDATES 0x%08x, one update expected in the interval", trial, values[0]));
+        loop_sync(values);
+        continue;
+      end
+      loop_update(loop_model, values[2], values[1], values[7][19:16], 1'b1, gain_p_shadow[0], gain_i_shadow[0],
+                  step_full_shadow, 0);
+      compare_loop($sformatf("late trial %0d", trial), values);
+      target = loop_model.step_eff;
+      reference.add_event(EV_STEP, {32'(strobe), step_now});
+      checks++;
+      if (step_now !== target && step_now !== step_before)
+        fail($sformatf("late trial %0d: STEP_EFF 0x%08x is neither the step before the strobe 0x%08x nor the newest target 0x%08x",
+                       trial, step_now, step_before, target));
+      if (LATE_RELEASE[trial] >= STEP_APPLY_CYCLE && step_now === target && target !== step_before)
+        fail($sformatf("late trial %0d: a target made after clk_rx resumed in cycle %0d was applied at the strobe in cycle %0d",
+                       trial, LATE_RELEASE[trial], STEP_APPLY_CYCLE));
+      if (LATE_RELEASE[trial] <= 600 && step_now !== target)
+        fail($sformatf("late trial %0d: the target of an update ended long before the strobe was not applied", trial));
+      if (step_now === target) applied++;
+      else kept++;
+      $display("  late trial %0d: clk_rx held until interval cycle %0d, target 0x%08x, step after the strobe 0x%08x (%s)", trial,
+               LATE_RELEASE[trial], target, step_now, pick(step_now === target, "applied", "kept"));
+
+      // the next ordinary update replaces a target that missed its strobe
+      loop_interval(1'b1, $sformatf("after late trial %0d", trial), values);
+      track_step(loop_model.step_eff, 1'b1);
+      step_before = loop_model.step_eff;
+    end
+    $display("  late targets: %0d applied at their strobe, %0d not", applied, kept);
+    checks++;
+    if (applied == 0 || kept == 0) fail("the late trials did not straddle the rebuild time before the strobe");
+    reference.check_outputs();
   endtask
 
   // shift mode with scan_clk held low
@@ -1219,10 +1549,12 @@ module txrs_tb;
   // step in use from the last apply strobe, for the output reference
   task automatic track_step(logic [31:0] expected, bit compare);
     logic [31:0] step;
+    int strobe;
     wait_interval(880, 1000);
+    strobe = ((lane_cycle() / 1024) * 1024) + STEP_APPLY_CYCLE + 1;
     reg_read(ADDR_STEP_EFF, step);
     if (compare) expect_equal("STEP_EFF", step, expected);
-    reference.add_event(EV_STEP, {32'(((lane_cycle() / 1024) * 1024) + STEP_APPLY_CYCLE + 1), step});
+    reference.add_event(EV_STEP, {32'(strobe), step});
   endtask
   int must_reload_misses = 0;
 
@@ -1556,12 +1888,14 @@ module txrs_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = seed;
     reference.seed = seed;
+    reference.host_period = period_host;
     void'($value$plusargs("dump_from=%d", reference.dump_from));
     void'($value$plusargs("dump_count=%d", reference.dump_count));
     $display("run %s, seed %0d, clk_dac_a period %0.5f ns, FARROW_ORDER %0d", test_name, seed, period_dac_a, FARROW_ORDER);
     reference.self_check();
     if (!(test_name inside {"workload", "reduced", "resets", "buildout", "underflow", "ahb", "loop", "latency",
-                            "rateswitch", "loopclose", "bosnap", "rxfreeze", "switch20"})) begin
+                            "rateswitch", "loopclose", "bosnap", "rxfreeze", "switch20", "merged", "bopending",
+                            "steplate", "w1c"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -1569,8 +1903,8 @@ module txrs_tb;
 
   function automatic void finish_run();
     failures += reference.failures;
-    $display("run %s: %0d checks, %0d failures, %0d lane cycles, %0d ns", test_name, checks, failures,
-             reference.n_obs, int'($realtime));
+    $display("run %s: %0d checks, %0d failures, %0d lane cycles, %0d ns, ahb_hrdata checked in %0d clk_ahb cycles",
+             test_name, checks, failures, reference.n_obs, int'($realtime), hrdata_cycles);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures in run %s", failures, test_name);
     $finish;
@@ -1590,5 +1924,9 @@ module txrs_tb;
   initial begin #0; if (test_name == "bosnap") begin run_bosnap(); finish_run(); end end
   initial begin #0; if (test_name == "rxfreeze") begin run_rxfreeze(); finish_run(); end end
   initial begin #0; if (test_name == "switch20") begin run_switch20(); finish_run(); end end
+  initial begin #0; if (test_name == "merged") begin run_merged(); finish_run(); end end
+  initial begin #0; if (test_name == "bopending") begin run_bopending(); finish_run(); end end
+  initial begin #0; if (test_name == "steplate") begin run_steplate(); finish_run(); end end
+  initial begin #0; if (test_name == "w1c") begin run_w1c(); finish_run(); end end
 
 endmodule

@@ -10,6 +10,7 @@ package txrs_tb_pkg;
   localparam int EV_HOST_RESUME = 5;
   localparam int EV_GAP = 6;
   localparam int EV_STEP = 7;
+  localparam int EV_BUILDOUT_PENDING = 8;
   localparam int MAX_EVENTS = 256;
   localparam int MAX_OBS = 24000;
   localparam int MAX_J = MAX_OBS + 64;
@@ -17,9 +18,13 @@ package txrs_tb_pkg;
   localparam int SEG_HOST = 0;
   localparam int SEG_ZERO = 1;
   localparam int SEG_TABLE = 2;
-  localparam int MAX_SEG = 64;
+  localparam int MAX_SEG = 512;
+  localparam int MAX_HOST = 32768;
+  localparam int MAX_WALK = 4096;
+  localparam int WALK_SETTLED = 64;
   localparam int MATCH_CYCLES = 6;
   localparam int HOST_SEARCH = 300;
+  localparam int LANE_RESET_SAMPLES = 3;
 
 
   // register offsets
@@ -279,7 +284,13 @@ package txrs_tb_pkg;
     logic [LANE_BITS-1:0] obs_data [LANES][MAX_OBS];
     int obs_host [MAX_OBS];
     real obs_time [MAX_OBS];
+    real obs_rise [MAX_OBS];
     int n_obs;
+
+    // clk_host edge that accepted each host word
+    real host_time [MAX_HOST];
+    int n_host = 0;
+    real host_period = 0.71428;
 
     int ev_kind [MAX_EVENTS];
     int ev_obs [MAX_EVENTS];
@@ -309,8 +320,14 @@ package txrs_tb_pkg;
       n_ev++;
     endfunction
 
+    function void note_host(int word, real accepted);
+      if (word >= MAX_HOST) return;
+      host_time[word] = accepted;
+      if (word >= n_host) n_host = word + 1;
+    endfunction
+
     function void record(logic [LANE_BITS-1:0] lane0, logic [LANE_BITS-1:0] lane1, logic [LANE_BITS-1:0] lane2,
-                         logic [LANE_BITS-1:0] lane3, int host, real now);
+                         logic [LANE_BITS-1:0] lane3, int host, real now, real rise);
       if (n_obs >= MAX_OBS) begin
         n_obs++;
         return;
@@ -321,6 +338,7 @@ package txrs_tb_pkg;
       obs_data[3][n_obs] = lane3;
       obs_host[n_obs] = host;
       obs_time[n_obs] = now;
+      obs_rise[n_obs] = rise;
       n_obs++;
     endfunction
 
@@ -446,6 +464,10 @@ package txrs_tb_pkg;
     endfunction
 
     function void push_segment(int q, int unsigned h, int kind, bit realign);
+      if (n_seg >= MAX_SEG) begin
+        fail("more word segments than the reference holds");
+        return;
+      end
       seg_q[n_seg] = q;
       seg_h[n_seg] = h;
       seg_kind[n_seg] = kind;
@@ -468,6 +490,190 @@ package txrs_tb_pkg;
         n_seg--;
       end
       return 1'b0;
+    endfunction
+
+    // obs index that shows NCO cycle c on the pins, or with offset 0 the lane cycle in which it ran
+    function int cycle_index(int c, int offset);
+      int index, shift;
+      index = c + model_start + offset;
+      for (int pass = 0; pass < 3; pass++) begin
+        shift = 0;
+        for (int g = 0; g < n_gap; g++)
+          if (gap_obs[g] <= index) shift += gap_delta[g];
+        index = c + model_start + offset - shift;
+      end
+      return index;
+    endfunction
+
+    function real cycle_start(int c);
+      int index;
+      index = cycle_index(c, 0);
+      if (index < 0) index = 0;
+      if (index >= n_obs) index = n_obs - 1;
+      return obs_rise[index];
+    endfunction
+
+    // host words written before time t, each one clk_host edge after its accept
+    function int written_before(real t);
+      int low, high, middle;
+      low = 0;
+      high = n_host;
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (host_time[middle] + host_period < t) low = middle + 1;
+        else high = middle;
+      end
+      return low;
+    endfunction
+
+    function int carry_cycle(int q, int from);
+      for (int j = (from < 0 ? 0 : from); j < MAX_J; j++)
+        if (nco_carry[j] && nco_words[j] == q) return j;
+      return -1;
+    endfunction
+
+    // Carry by carry from word q on: each carry reads the next host word, or passes a zero word when it finds
+    // the fill at zero, or takes a pending build-out when the fill is at least take_depth. The crossing of the
+    // write pointer has no specified latency, so a word counts as possibly there for the carry of NCO cycle j
+    // when it was written before the edge that starts cycle j - 1 (two synchronizer flops and the registered
+    // fill bit ahead of the read in cycle j + 1), and as surely there when written before the edge of cycle
+    // j - 3. Inside that window the output decides, with backtracking.
+    localparam int CROSS_FIRST = 1;
+    localparam int CROSS_SURE = 3;
+    localparam int TRY_READ = 1;
+    localparam int TRY_ZERO = 2;
+    localparam int TRY_TAKE = 4;
+
+    int step_j [MAX_WALK];
+    int unsigned step_h [MAX_WALK];
+    int step_segments [MAX_WALK];
+    int step_options [MAX_WALK];
+    int step_choice [MAX_WALK];
+    int step_settled [MAX_WALK];
+    bit step_sure [MAX_WALK];
+    bit step_open [MAX_WALK];
+    int zero_carries [MAX_WALK];
+    int n_zero_carries = 0;
+    int walk_zeros;
+    int walk_late_zeros;
+    int walk_open;
+    int walk_take_q;
+    int walk_take_cycle;
+    int walk_end;
+
+    function bit walk_carries(int q_first, int unsigned h_first, int stop, int take_depth, int take_sure_cycle);
+      int k, q, j, next, choice, index, low, high;
+      int unsigned h;
+      bit fresh, good, zero_seen, data_after_zero;
+      k = 0;
+      h = h_first;
+      fresh = 1'b1;
+      j = -1;
+      walk_take_q = -1;
+      walk_take_cycle = -1;
+      walk_end = -1;
+      forever begin
+        if (fresh) begin
+          if (k >= MAX_WALK) begin
+            fail($sformatf("more than %0d carries followed from word %0d", MAX_WALK, q_first));
+            return 1'b0;
+          end
+          q = q_first + k;
+          j = carry_cycle(q, k > 0 ? step_j[k - 1] + 1 : 0);
+          if (j < 0 || cycle_index(j + 1, model_offset) >= stop) begin
+            walk_end = stop;
+            break;
+          end
+          low = written_before(cycle_start(j - CROSS_SURE));
+          high = written_before(cycle_start(j - CROSS_FIRST));
+          step_j[k] = j;
+          step_h[k] = h;
+          step_segments[k] = n_seg;
+          step_options[k] = 0;
+          if (int'(h) < high) step_options[k] |= TRY_READ;
+          if (int'(h) >= low) step_options[k] |= TRY_ZERO;
+          if (take_depth > 0 && high - int'(h) >= take_depth) step_options[k] |= TRY_TAKE;
+          if (take_depth > 0 && take_sure_cycle >= 0 && j >= take_sure_cycle && low - int'(h) >= take_depth)
+            step_options[k] = TRY_TAKE;
+          step_sure[k] = step_options[k] == TRY_READ;
+          step_open[k] = (step_options[k] & (TRY_READ | TRY_ZERO)) == (TRY_READ | TRY_ZERO);
+        end
+
+        // next option at this carry, else back to the last carry that has one left
+        if (step_options[k] == 0) begin
+          k--;
+          if (k < 0) break;
+          fresh = 1'b0;
+          continue;
+        end
+        choice = step_options[k] & TRY_READ ? TRY_READ : step_options[k] & TRY_ZERO ? TRY_ZERO : TRY_TAKE;
+        step_options[k] &= ~choice;
+        step_choice[k] = choice;
+        q = q_first + k;
+        j = step_j[k];
+        h = step_h[k];
+        n_seg = step_segments[k];
+        if (choice == TRY_ZERO) begin
+          if (n_seg == 0 || seg_kind[n_seg - 1] != SEG_ZERO) push_segment(q, 0, SEG_ZERO, 1'b0);
+        end else begin
+          if (n_seg == 0 || seg_kind[n_seg - 1] != SEG_HOST || seg_h[n_seg - 1] + (q - seg_q[n_seg - 1]) != h)
+            push_segment(q, h, SEG_HOST, 1'b0);
+          h++;
+        end
+
+        // the cycles whose newest word is this one
+        good = 1'b1;
+        next = j + 1;
+        index = cycle_index(next, model_offset);
+        forever begin
+          index = cycle_index(next, model_offset);
+          if (index >= stop || index >= n_obs) break;
+          if (!obs_match(index)) begin
+            good = 1'b0;
+            break;
+          end
+          if (next >= MAX_J - 1 || nco_carry[next]) break;
+          next++;
+        end
+        if (!good) begin
+          fresh = 1'b0;
+          continue;
+        end
+        if (choice == TRY_TAKE) begin
+          walk_take_q = q;
+          walk_take_cycle = j;
+          walk_end = index + 1;
+          break;
+        end
+        step_settled[k] = step_sure[k] ? (k > 0 ? step_settled[k - 1] : 0) + 1 : 0;
+        if (take_depth <= 0 && step_settled[k] >= WALK_SETTLED) begin
+          walk_end = index + 1;
+          k++;
+          break;
+        end
+        k++;
+        fresh = 1'b1;
+      end
+      if (k < 0) return 1'b0;
+
+      // counts over the carries that stand
+      walk_zeros = 0;
+      walk_late_zeros = 0;
+      walk_open = 0;
+      zero_seen = 1'b0;
+      data_after_zero = 1'b0;
+      for (int n = 0; n < k && n < MAX_WALK; n++) begin
+        if (step_open[n]) walk_open++;
+        if (step_choice[n] == TRY_ZERO) begin
+          if (n_zero_carries < MAX_WALK) zero_carries[n_zero_carries++] = step_j[n];
+          walk_zeros++;
+          if (data_after_zero) walk_late_zeros++;
+          zero_seen = 1'b1;
+        end else if (zero_seen) begin
+          data_after_zero = 1'b1;
+        end
+      end
+      return 1'b1;
     endfunction
 
     // output check results
@@ -545,9 +751,56 @@ package txrs_tb_pkg;
       report_mismatch(index);
     endfunction
 
+    // zero stretch after a build-out or host reset, then the realign word at the first non-zero output
+    function bit follow_zero_stretch(int kind, int index, int from, int start, int stop, output int reseat, output int first);
+      int zero_at, zero_words;
+      string what;
+      what = kind == EV_BUILDOUT ? "build-out request" : "host reset";
+      reseat = -1;
+      first = -1;
+      zero_at = first_mismatch(from, stop);
+      // after a host reset the output may go wrong before it goes to zero: scored in the tolerant pass
+      if (kind == EV_HOST_RESET)
+        for (int i = from; i < stop; i++)
+          if (obs_zero(i)) begin
+            zero_at = i;
+            break;
+          end
+      if (zero_at < 0 || !obs_zero(zero_at)) begin
+        fail($sformatf("no zero output after the %s at lane cycle %0d", what, index - start));
+        if (zero_at >= 0) report_mismatch(zero_at);
+        return 1'b0;
+      end
+      first = first_nonzero(zero_at, stop);
+      if (first < 0 || !resolve_realign(first, 4'hF)) begin
+        fail($sformatf("output did not resume aligned after the %s at lane cycle %0d", what, index - start));
+        return 1'b0;
+      end
+      alignments++;
+      for (int j = obs_cycle(first); j >= 0; j--)
+        if (nco_carry[j] && nco_words[j] == seg_q[n_seg - 1]) begin
+          reseat = j;
+          break;
+        end
+      // the zero stretch of a build-out starts with the realign word and ends four words later
+      if (kind == EV_BUILDOUT) begin
+        zero_words = nco_words[obs_cycle(first)] - nco_words[obs_cycle(zero_at)];
+        if (zero_words != 3) begin
+          fail($sformatf("zero output from lane cycle %0d to %0d spans %0d words after the realign word, not three",
+                         zero_at - start, first - start, zero_words));
+          return 1'b0;
+        end
+      end
+      if (kind == EV_BUILDOUT && n_reseat < 64) reseat_position[n_reseat++] = reseat % 1024;
+      $display("  %s at lane cycle %0d: re-seat in NCO cycle %0d (interval cycle %0d), zero from lane cycle %0d, output again from %0d, realign word %0d",
+               kind == EV_BUILDOUT ? "build-out" : "host reset", index - start, reseat, reseat % 1024,
+               zero_at - start, first - start, seg_h[n_seg - 1]);
+      return 1'b1;
+    endfunction
+
     // one epoch: from a lane reset release to the next lane reset or the end
     function void check_epoch(int first_event, int start, int stop, int last_event);
-      int index, first, found, resume_q, ev, zero_at, best_d, reseat;
+      int index, first, found, resume_q, ev, best_d, reseat;
       int unsigned host_next;
       bit tolerant, tolerant_zero;
       int tolerant_until;
@@ -616,65 +869,64 @@ package txrs_tb_pkg;
             $display("  rate switch at lane cycle %0d: %0d lane cycles not seen by the bench", index - start, gap_delta[n_gap - 1]);
           end
           EV_BUILDOUT, EV_HOST_RESET: begin
-            zero_at = first_mismatch(index, stop);
-            // after a host reset the output may go wrong before it goes to zero: scored in the tolerant pass
-            if (ev_kind[ev] == EV_HOST_RESET)
-              for (int i = index; i < stop; i++)
-                if (obs_zero(i)) begin
-                  zero_at = i;
-                  break;
-                end
-            if (zero_at < 0 || !obs_zero(zero_at)) begin
-              fail($sformatf("no zero output after the %s at lane cycle %0d",
-                             pick(ev_kind[ev] == EV_BUILDOUT, "build-out request", "host reset"), index - start));
-              if (zero_at >= 0) report_mismatch(zero_at);
+            if (follow_zero_stretch(ev_kind[ev], index, index, start, stop, reseat, first) &&
+                ev_kind[ev] == EV_HOST_RESET)
+              tolerant_until = first;
+          end
+          EV_BUILDOUT_PENDING: begin
+            int depth, sure_cycle, now, take_q, low, high;
+            int unsigned realign_h;
+            depth = int'(ev_arg[ev] & 64'hFFFF_FFFF);
+            sure_cycle = obs_cycle(int'(ev_arg[ev] >>> 32)) + model_offset;
+            now = obs_cycle(index) + model_offset;
+            if (now < 0 || now >= MAX_J || n_seg == 0 || seg_kind[n_seg - 1] != SEG_HOST) begin
+              fail($sformatf("build-out request at lane cycle %0d not placed on the host stream", index - start));
               continue;
             end
-            first = first_nonzero(zero_at, stop);
-            if (first < 0 || !resolve_realign(first, 4'hF)) begin
-              fail($sformatf("output did not resume aligned after the %s at lane cycle %0d",
-                             pick(ev_kind[ev] == EV_BUILDOUT, "build-out request", "host reset"), index - start));
+            resume_q = nco_words[now];
+            host_next = seg_h[n_seg - 1] + int'(resume_q - seg_q[n_seg - 1]);
+            if (!walk_carries(resume_q, host_next, stop, depth, sure_cycle)) begin
+              fail($sformatf("output not explained between the build-out request at lane cycle %0d and a take", index - start));
               continue;
             end
-            alignments++;
-            reseat = -1;
-            for (int j = obs_cycle(first); j >= 0; j--)
-              if (nco_carry[j] && nco_words[j] == seg_q[n_seg - 1]) begin
-                reseat = j;
-                break;
-              end
-            if (ev_kind[ev] == EV_BUILDOUT && n_reseat < 64) reseat_position[n_reseat++] = reseat % 1024;
-            $display("  %s at lane cycle %0d: re-seat in NCO cycle %0d (interval cycle %0d), zero from lane cycle %0d, output again from %0d, realign word %0d",
-                     pick(ev_kind[ev] == EV_BUILDOUT, "build-out", "host reset"), index - start, reseat, reseat % 1024,
-                     zero_at - start, first - start, seg_h[n_seg - 1]);
-            if (ev_kind[ev] == EV_HOST_RESET) tolerant_until = first;
+            if (walk_take_q < 0) begin
+              fail($sformatf("build-out requested at lane cycle %0d with BO_DEPTH %0d never taken", index - start, depth));
+              continue;
+            end
+            take_q = walk_take_q;
+            low = written_before(cycle_start(walk_take_cycle - CROSS_SURE)) - depth;
+            high = written_before(cycle_start(walk_take_cycle - CROSS_FIRST)) - depth;
+            $display("  build-out pending from lane cycle %0d: %0d zero words (%0d after data resumed), %0d carries decided by the output, taken at word %0d in NCO cycle %0d",
+                     index - start, walk_zeros, walk_late_zeros, walk_open, take_q, walk_take_cycle);
+            if (!follow_zero_stretch(EV_BUILDOUT, index, walk_end, start, stop, reseat, first)) continue;
+            realign_h = seg_h[n_seg - 1];
+            if (seg_q[n_seg - 1] != take_q + 1)
+              fail($sformatf("realign word read by carry %0d, not by the one after the take at carry %0d", seg_q[n_seg - 1], take_q));
+            if (int'(realign_h) < low || int'(realign_h) > high)
+              fail($sformatf("re-seat at host word %0d, outside the written pointer minus BO_DEPTH (%0d to %0d)",
+                             realign_h, low, high));
           end
           EV_HOST_RESUME: begin
             host_next = int'(ev_arg[ev]);
-            found = 0;
+            resume_q = -1;
             for (int s = n_seg - 1; s >= 0; s--)
               if (seg_kind[s] == SEG_HOST) begin
                 resume_q = seg_q[s] + int'(host_next - seg_h[s]);
                 break;
               end
-            push_segment(resume_q, 0, SEG_ZERO, 1'b0);
-            first = first_mismatch(index, stop);
-            if (first < 0) begin
-              fail("output never resumed after the host resumed");
-              continue;
-            end
-            for (int q = nco_words[obs_cycle(first)] - 4; q <= nco_words[obs_cycle(first)] - 1 && !found; q++) begin
-              if (q <= resume_q) continue;
-              push_segment(q, host_next, SEG_HOST, 1'b0);
-              if (match_run(first - 2, 60, 4'hF) == 60) found = 1;
-              else n_seg--;
-            end
-            if (!found) begin
-              fail($sformatf("output not aligned after the underflow, resumed at lane cycle %0d", first - start));
+            if (resume_q < 0 || !walk_carries(resume_q, host_next, stop, 0, -1)) begin
+              fail($sformatf("output not aligned after the underflow, host resumed at lane cycle %0d", index - start));
               continue;
             end
             alignments++;
-            $display("  underflow: %0d zero words, output again at lane cycle %0d", seg_q[n_seg - 1] - resume_q, first - start);
+            first = -1;
+            for (int n = 0; n < MAX_WALK; n++)
+              if (step_choice[n] == TRY_READ) begin
+                first = cycle_index(step_j[n] + 1, model_offset);
+                break;
+              end
+            $display("  underflow: %0d zero words from word %0d, %0d of them after data resumed, %0d carries decided by the output, data again at lane cycle %0d",
+                     walk_zeros, resume_q, walk_late_zeros, walk_open, first - start);
           end
           default: ;
         endcase
@@ -738,13 +990,23 @@ package txrs_tb_pkg;
           end
         start = ev_obs[e];
         check_epoch(first_event, start, stop, last_event);
-        // from the reset to the next epoch the output is the old stream or zero
+        // From the reset to the next epoch the output is the old stream or zero, and zero from the third lane
+        // edge after rst_dac_n falls: the reset is asserted at once, registered twice on the way to the lanes and
+        // clears the DAC output register at the next edge.
         if (last_event < n_ev) begin
           bit zero_seen;
           zero_seen = 1'b0;
           for (int f = last_event + 1; f < n_ev; f++)
             if (ev_kind[f] == EV_EPOCH) begin
-              for (int i = stop; i < ev_obs[f]; i++) score(i, 1'b1, zero_seen);
+              for (int i = stop; i < ev_obs[f]; i++) begin
+                score(i, 1'b1, zero_seen);
+                if (i >= stop + LANE_RESET_SAMPLES && !obs_zero(i)) begin
+                  wrong_cycles++;
+                  if (reported < 12)
+                    $display("  output not zero %0d lane cycles after rst_dac_n fell", i - stop);
+                  reported++;
+                end
+              end
               break;
             end
         end
