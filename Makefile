@@ -181,7 +181,7 @@ $(LANE_VIEWS)/txrs_lane.lef: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final
 	$(call lane_view,ss)
 	$(call lane_view,ff)
 	$(call lane_view,tt)
-	python3 flow/common/abstract_edges.py --grown $(LANE_VIEWS)/txrs_lane_grown.lef --exact $(LANE_VIEWS)/txrs_lane_exact.lef --out $@
+	python3 flow/common/abstract_edges.py --grown $(LANE_VIEWS)/txrs_lane_grown.lef --exact $(LANE_VIEWS)/txrs_lane_exact.lef --out $@ $(ABSTRACT_EDGE_ARGS)
 
 # lane: clock tree, routing and the final report
 
@@ -306,10 +306,19 @@ TOP_FINAL := $(TOP)/results/asap7/txrs_top/eco
 MODES := full reduced shift
 TOP_ECO_REPORTS := $(TOP)/reports/asap7/txrs_top/eco
 TOP_ECO_HOLD_MARGIN := 20
+# Shift-mode hold at the fast corner: endpoints are padded up to 10 ps, and the chain heads behind the scan
+# input ports up to 30 ps, which covers the 20 ps by which flat timing reads them worse (runs top_15, top_17).
+# A BUFx2 adds about 11 ps there.
+TOP_ECO_PAD_MARGIN := 10
+TOP_ECO_PAD_MARGIN_PORT := 30
+TOP_ECO_PAD_STEP := 10
+TOP_ECO_PAD_CELL := BUFx2_ASAP7_75t_R
 $(TOP_FINAL)/hold_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/txrs_top/eco_hold_select.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_LIBS="$(call level_libs,txrs_top,ff)" TXRS_ODB=$(TOP_RESULTS)/6_final.odb \
 	  TXRS_SPEF=$(TOP_RESULTS)/6_final.spef TXRS_SDC=$(TXRS_CONSTRAINTS)/txrs_top/$*.sdc TXRS_OUT=$@ \
+	  $(if $(filter shift,$*),TXRS_ECO_ENDPOINTS=$(TOP_FINAL)/endpoints_shift.txt \
+	  TXRS_ECO_ENDPOINT_MARGIN=$(TOP_ECO_PAD_MARGIN_PORT)) \
 	  $(call PNR,4) flow/txrs_top/eco_hold_select.tcl > $(@:.txt=.log) 2>&1 || { tail $(@:.txt=.log); exit 1; }
 
 $(TOP_FINAL)/5_route.odb: $(foreach mode,$(MODES),$(TOP_FINAL)/hold_$(mode).txt) flow/txrs_top/eco_hold_apply.tcl \
@@ -319,6 +328,9 @@ $(TOP_FINAL)/5_route.odb: $(foreach mode,$(MODES),$(TOP_FINAL)/hold_$(mode).txt)
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_LIBS="$(call level_libs,txrs_top,ss)" TXRS_ODB=$(TOP_RESULTS)/5_route.odb \
 	  TXRS_ODB_SDC=$(TOP_RESULTS)/5_route.sdc TXRS_ECO_SLACKS="$(foreach mode,$(MODES),$(TOP_FINAL)/hold_$(mode).txt)" \
 	  TXRS_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TXRS_ECO_DRC=$(TOP_ECO_REPORTS)/eco_drc.rpt TXRS_ECO_ODB=$@ \
+	  TXRS_ECO_ENDPOINTS=$(TOP_FINAL)/endpoints_shift.txt TXRS_ECO_PAD_CELL=$(TOP_ECO_PAD_CELL) \
+	  TXRS_ECO_PAD_STEP=$(TOP_ECO_PAD_STEP) TXRS_ECO_PAD_MARGIN=$(TOP_ECO_PAD_MARGIN) \
+	  TXRS_ECO_PAD_MARGIN_PORT=$(TOP_ECO_PAD_MARGIN_PORT) \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  $(call PNR,$(TOP_THREADS)) flow/txrs_top/eco_hold_apply.tcl > $(TOP)/logs/asap7/txrs_top/eco/5_4_eco.log 2>&1 \
 	  || { tail $(TOP)/logs/asap7/txrs_top/eco/5_4_eco.log; exit 1; }
@@ -483,7 +495,18 @@ include flow/flat/flat.mk
 # reports that the command does not make. It runs outside CI.
 .PHONY: signoff signoff-lane signoff-top signoff-scripts layout-check-routed
 signoff: signoff-lane signoff-top signoff-scripts
-signoff-scripts: layout-check-routed check-exceptions flat scan-flush-lane scan-flush-top fourstate
+signoff-scripts: layout-check-routed check-exceptions flat scan-flush-lane scan-flush-top fourstate switch-corners \
+  signoff-latency
+
+# the rate-switch netlist simulation of the routed top at both corners, each in a folder of its own
+.PHONY: switch-corners signoff-latency
+switch-corners:
+	$(MAKE) --no-print-directory switch SWITCH_CORNER=ss SWITCH_RUN=$(BUILD)/switch/run_ss
+	$(MAKE) --no-print-directory switch SWITCH_CORNER=ff SWITCH_RUN=$(BUILD)/switch/run_ff
+
+# the latency run of the top's sign-off bench
+signoff-latency:
+	python3 scripts/check_latency.py --log "$(BUILD)/signoff/txrs_top/bench/run.test=latency.log" --pending signoff/pending
 
 # the proof behind the shift-mode exceptions of the top's constraints, on both routed netlists
 SEQ_LIBS := $(foreach vt,$(VT_FLAVOURS),$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
@@ -500,6 +523,6 @@ layout-check-routed: $(LANE)/final.def $(TOP)/final.def
 	python3 scripts/check_cells.py --level txrs_lane --def $(LANE)/final.def --pending signoff/pending
 	python3 scripts/check_cells.py --level txrs_top --def $(TOP)/final.def --pending signoff/pending
 signoff-lane: lane-route $(LANE)/final.def $(LANE)/final.gds
-	$(SIGNOFF) run signoff/txrs_lane.toml -j 4 --out $(BUILD)/signoff/txrs_lane
+	$(SIGNOFF) run signoff/txrs_lane.toml -j 8 --record --out $(BUILD)/signoff/txrs_lane
 signoff-top: top-route $(TOP)/final.def $(TOP)/final.gds
-	$(SIGNOFF) run signoff/txrs_top.toml -j 4 --out $(BUILD)/signoff/txrs_top
+	$(SIGNOFF) run signoff/txrs_top.toml -j 8 --record --out $(BUILD)/signoff/txrs_top

@@ -59,5 +59,5 @@ layout (``make flat``) reads shift hold -16.2 ps at FF at one scan input, listed
 
 Checked on this layout besides the command: flat timing and clock report, scan flush of 40 chains, the
 four-state reset check of the netlist, the routed layout and cell checks, the shift exception proof, and the
-equivalence of the routed netlist with the RTL (eqcheck, 7 s). The rate-switch netlist simulation gave 368 ps
+equivalence of the routed netlist with the RTL (7 s, see ``tools/``). The rate-switch netlist simulation gave 368 ps
 as the shortest mux output phase (listed).

@@ -133,11 +133,64 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] -buffer_name port_buffer -net_name port_net
   incr port_buffers
 }
+puts "txrs eco: $port_buffers input ports buffered"
+
+# Shift-mode hold: each listed endpoint gets a chain of buffers in front of it that covers its shortfall. A chain
+# head, whose path starts at a scan input port, gets the larger margin: timed flat with the lanes' own netlists
+# such a path read about 20 ps less than here (run top_15 at lane 0, run top_17 at bank 0), because the port's
+# delay is taken from the mean clock arrival of its domain, which the lanes' own trees move. The select step's
+# timer gives these paths no clock reconvergence credit, so its slack is the lower one.
+set pad_cell $::env(TXRS_ECO_PAD_CELL)
+set pad_step [expr { double($::env(TXRS_ECO_PAD_STEP)) }]
+set pad_margin [expr { double($::env(TXRS_ECO_PAD_MARGIN)) }]
+set pad_margin_port [expr { double($::env(TXRS_ECO_PAD_MARGIN_PORT)) }]
+set pads 0
+set padded 0
+set channel [open $::env(TXRS_ECO_ENDPOINTS)]
+while { [gets $channel line] >= 0 } {
+  lassign $line pin_name slack start
+  set pin_name [string map {\\ {}} $pin_name]
+  set margin [expr { [string match {scan_in\[*} $start] ? $pad_margin_port : $pad_margin }]
+  if { [regexp {^(u_lane[0-9])/(scan_in\[[0-9]+\])$} $pin_name - inst_name mterm_name] } {
+    set inst [$block findInst $inst_name]
+  } elseif { [regexp {^(.*)/([^/]+)$} $pin_name - inst_name mterm_name] } {
+    set inst [$block findInst $inst_name]
+  } else {
+    error "txrs eco: endpoint $pin_name is not an instance pin"
+  }
+  if { $inst eq "NULL" } {
+    error "txrs eco: no instance for endpoint $pin_name"
+  }
+  set iterm [$inst findITerm $mterm_name]
+  if { $iterm eq "NULL" } {
+    error "txrs eco: no pin $mterm_name on [$inst getName]"
+  }
+  if { $slack >= $margin } {
+    continue
+  }
+  set count [expr { int(ceil(($margin - $slack) / $pad_step)) }]
+  set sta_pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$mterm_name"]]
+  if { [llength $sta_pin] != 1 } {
+    error "txrs eco: the timer finds [llength $sta_pin] pins for $pin_name"
+  }
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  lappend touched [[$iterm getNet] getName]
+  for { set index 0 } { $index < $count } { incr index } {
+    set new [insert_buffer -buffer_cell $pad_cell -load_pins $sta_pin -location [list [expr { $pin_x / $dbu }] [expr { $pin_y / $dbu }]] \
+      -buffer_name shift_hold -net_name shift_hold_net]
+    lappend touched [[$iterm getNet] getName]
+  }
+  incr pads $count
+  incr padded
+}
+close $channel
+puts "txrs eco: $pads buffers pad $padded shift-mode hold endpoints"
+
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
-puts "txrs eco: $port_buffers input ports buffered"
 
 set cleared 0
 foreach name [lsort -unique $touched] {

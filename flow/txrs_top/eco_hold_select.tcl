@@ -49,3 +49,21 @@ if { $ports == 0 } {
   error "txrs eco: no DAC output port found"
 }
 puts "txrs eco: $ports DAC ports read in mode [file rootname [file tail $::env(TXRS_SDC)]]"
+
+# Shift-mode hold at the scan ports and on the chains. The flow's hold repair runs in the full mode, where the
+# scan ports are timed from clk_dac_a, so in shift the chain heads in the lanes and a few chain links were left
+# short. Every endpoint under the margin is listed with its slack, for the apply step to pad.
+if { [info exists ::env(TXRS_ECO_ENDPOINTS)] && $::env(TXRS_ECO_ENDPOINTS) ne "" } {
+  set margin [expr { double($::env(TXRS_ECO_ENDPOINT_MARGIN)) }]
+  set listing [open $::env(TXRS_ECO_ENDPOINTS) w]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set start [get_full_name [get_property $path startpoint]]
+    puts $listing "[get_full_name $pin] [format %.2f [get_property $path slack]] $start"
+    incr count
+  }
+  close $listing
+  puts "txrs eco: $count hold endpoints under [format %.1f $margin] ps in mode [file rootname [file tail $::env(TXRS_SDC)]]"
+}
