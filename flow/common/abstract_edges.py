@@ -116,8 +116,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--band", type=float, default=1.0, help="depth of the exact band at each pin edge, um")
     parser.add_argument("--layers", default="M4 M5 M6", help="layers drawn exactly in the band")
-    parser.add_argument("--opening", type=float, default=0.1, help="wire behind a pin left open, um")
+    parser.add_argument("--opening", type=float, default=0.0, help="wire behind a pin left open, um")
     parser.add_argument("--cuts", default="V4 V5", help="cut layers between the band layers, bottom up")
+    parser.add_argument("--closed", default="M4", help="band layers without pins, closed across the north band")
+    parser.add_argument("--whole", default="M6", help="layers drawn exactly over the whole block")
     arguments = parser.parse_args()
 
     grown = read_lef(arguments.grown)
@@ -163,8 +165,14 @@ def main():
             continue
         openings.setdefault(layer, []).append((x0, y0, x1, y1))
 
+    # The lane uses about 6% of its M6 tracks, and the grown shapes still closed 40% of M6 over it. The top's
+    # east-west traffic between the middle gap and the outer lanes needs that room (runs top_17 to top_26), so
+    # M6 is drawn exactly over the whole lane.
+    whole_layers = arguments.whole.split()
     joined = {}
     for layer, rects in grown_rects.items():
+        if layer in whole_layers:
+            rects = exact_rects.get(layer, [])
         if layer not in band_layers:
             joined[layer] = list(rects)
             continue
@@ -207,6 +215,15 @@ def main():
                     if x1 > x0 and y1 > y0:
                         overlaps.add((x0, y0, x1, y1))
         joined.setdefault(cut, []).extend(sorted(overlaps))
+
+    # The parent needs no wire of its own on a band layer without pins. Left open between the block's shapes at
+    # the north edge, M4 let the parent reach an input pin from below, onto the block's own cut under the pin.
+    # Closed at the south edge as well, it sent the parent's DAC wires round and broke their slew limit.
+    pin_layers = {layer for name, layer, rect in pins}
+    for layer in arguments.closed.split():
+        if layer in pin_layers:
+            raise SystemExit(f"abstract_edges: {layer} holds pins and cannot be closed")
+        joined.setdefault(layer, []).extend((0.0, low, width, high) for low, high in bands if high >= height)
 
     body = ["  OBS"]
     order = list(grown_rects.keys()) + [layer for layer in joined if layer not in grown_rects]

@@ -48,6 +48,10 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Repairs keep 10% of each slew limit in hand. With none, the wire buffer that repair put at the DAC output
+# pins of the lanes left the lanes' drivers at 328.7 ps after routing against their 320 ps limit (run top_17).
+export SLEW_MARGIN = 10
+
 # placement
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1

@@ -135,6 +135,44 @@ foreach bterm [$block getBTerms] {
 }
 puts "txrs eco: $port_buffers input ports buffered"
 
+# A lane's DAC output pin is driven from inside the lane through up to 150 um of wire, and its timing view's
+# slew at the smallest load is 175 to 255 ps against the pin's 320 ps limit. Where repair put a large buffer on
+# that pin, its input load broke the limit after routing (wire buffers of BUFx12f at dac_data[27] of each
+# lane, 332 to 341 ps, run top_27; BUFx4f still left 321.48 ps at one, run top_28). Each buffer on a lane output
+# whose input is larger than BUFx4's (0.51 fF) becomes a BUFx4 of its own flavour.
+set swapped 0
+foreach lane [$block getInsts] {
+  if { ![[$lane getMaster] isBlock] } {
+    continue
+  }
+  foreach lane_pin [$lane getITerms] {
+    set net [$lane_pin getNet]
+    if { [[$lane_pin getMTerm] getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      set name [[$inst getMaster] getName]
+      if { ![regexp {^BUFx(4f|6f|8|10|12|12f|16f|24)_ASAP7_75t_(R|L|SL)$} $name - size flavour] } {
+        continue
+      }
+      set smaller [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
+      if { $smaller eq "NULL" } {
+        error "txrs eco: no master BUFx4_ASAP7_75t_$flavour"
+      }
+      $inst swapMaster $smaller
+      lappend touched [$net getName]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+      incr swapped
+    }
+  }
+}
+puts "txrs eco: $swapped buffers on lane outputs made BUFx4"
+
 # Shift-mode hold: each listed endpoint gets a chain of buffers in front of it that covers its shortfall. A chain
 # head, whose path starts at a scan input port, gets the larger margin: timed flat with the lanes' own netlists
 # such a path read about 20 ps less than here (run top_15 at lane 0, run top_17 at bank 0), because the port's
