@@ -209,7 +209,8 @@ module switch_monitor;
       mark_now = mark_next;
       mark_next = txrs_tb.epoch_mark;
       txrs_tb.epoch_mark = mark_now;
-      txrs_tb.record_obs();
+      // the start of the lane cycle is the last rising edge of the DAC clock that the bench takes as selected
+      txrs_tb.record_obs(txrs_tb.detect_target);
     end
   end
 
