@@ -223,9 +223,9 @@ Banks 0 and 3 are centred over their lanes. Banks 1 and 2 are pushed apart as fa
 
 Global placement is steered by exclusive regions, which are removed once it has ended, because the clock tree's and repair's buffers belong to no region. The NCO fills the middle gap, so that the phase bus and the carry copies are about equally far from all four banks and lanes. Each bank's read side and host ingress register fill its two pin channels. The loop, the lane-domain registers and their bus handshake stand at the top of the column above the keep-out and reach the NCO by the step and snapshot words. The glitch-free mux and the test mux stand at the east end of the strip, beside the DAC clock pins. The rest of the strip and the lower column are closed to global placement, which otherwise spreads the band's overflow there, far from the banks. Afterwards each DAC port buffer is put straight below the lane pin that drives it, and any unit cell still in the strip or the column, or a bank's cell outside the stretch of band around its bank, is moved to the mean position of the pins it shares nets with before legalization.
 
-The lane's abstract grows its shapes to merge them instead of closing whole layers. The lane uses about 6% of its M6 tracks, so its abstract leaves 60% of M6 open, and the top routes east-west traffic on M6 over the lanes as well as over the macros and in the routing channel. Within 1 um of the lane's north and south pin edges the abstract has the exact shapes on M4 to M6 instead, and each pin is left open, because the grown shapes covered the pins.
+The lane's abstract grows its shapes to merge them instead of closing whole layers, but for M6, which it draws exactly over the whole lane: the lane uses about 6% of its M6 tracks, its exact M6 shapes cover 13% of its area where the grown ones covered 40%, and the top routes east-west traffic on M6 over the lanes as well as over the macros and in the routing channel. Within 1 um of the lane's north and south pin edges the abstract has the exact shapes on M4 and M5 too, because the grown shapes covered the pins, and the cut layers between them are closed wherever the lane's shapes overlap. M4 is closed across the north band, so that the top reaches each input pin on M5 or from above and never lands on the lane's own cut below the pin.
 
-The lane is sized from its synthesized area at 68% utilization, and the top follows from the lane, because the die's height is the lane's plus the strip, the routing channel and the band, and its width is fixed by the 3:2 ratio. The lane's sizes below are those of run lane_02, and the top's those of run top_15.
+The lane is sized from its placed cell area at 68% utilization, and the top follows from the lane. The lane's width is the narrowest on its 0.432 um grid that holds the synthesized cells at 68% under a die whose width binds. Placement adds repair buffers, so the height is then set from the placed cell area, at 68%, to the nearest two rows. That makes the lane 2.7 um taller than a width-bound die gives it: the die's height, the lane's plus the strip, the routing channel and the band, binds, its width is 1.5 times that, and the width left over becomes a placeable column west of the lanes. The layout check holds the placed lane to 67.5 to 68.5%. The sizes below are those of runs lane_10 and top_28.
 
 .. list-table::
    :header-rows: 1
@@ -234,26 +234,61 @@ The lane is sized from its synthesized area at 68% utilization, and the top foll
      - Derivation
      - Value
    * - lane cell area
-     - 61,082 placed instances with scan flops and repair
+     - placed instances with scan flops, taps and repair (run lane_02), the sizing input
      - 9,744 um2
    * - lane outline
-     - core of 14,118 um2 at 69.0%, 1.08 um inset
-     - 75.600 x 194.400 um
+     - core 73.440 x 194.940 um at 68.06% of that area, 1.08 um inset
+     - 75.600 x 197.100 um (14,901 um2, the locked limit is 14,950)
+   * - lane utilization
+     - placed, run lane_10; routed, with the tree and later repair
+     - 68.14% placed, 70.12% routed
    * - band height
      - macro height 33.6 um plus 7.0 um of rows below the macros, rounded to rows
-     - 40.77 um
+     - 41.04 um
    * - die
      - height of the lane, strip, routing channel and band; width 1.5 times the height
-     - 367.740 x 245.160 um
+     - 371.844 x 248.130 um (92,265 um2, the locked limit is 92,500)
+   * - west column
+     - die width less the lanes, gaps, clock channel and keep-out
+     - 10.152 um
    * - keep-out
      - one eighth of the width by one third of the height
-     - 46.008 x 81.810 um
+     - 46.548 x 82.890 um
    * - top placeable area
-     - band and column above the keep-out, less macros and blockages
-     - 17,807 um2 (routed layout check, run top_15)
+     - band, column above the keep-out, west column and strip, less macros and blockages
+     - 18,940 um2 (routed layout check, run top_28)
    * - top utilization
-     - 6,366 um2 of routed cells, fill, decap and taps aside
-     - 35.7%, against the planned 62%
+     - routed cells, fill, decap and taps aside
+     - 6,108 um2 of routed cells, 32.3%, against the planned 62%
+
+Top utilization
+~~~~~~~~~~~~~~~
+
+The top's logic does not fill the area that the lanes leave it, and no outline of this plan lets it reach 62%. The die is set by the four lanes along the south edge and the 3:2 ratio. Of it the top can place cells in the band, in the column above the keep-out, which no lane can use, in the strip below the lanes and in any column that the ratio leaves beside them. The band is at least as tall as the macros, 33.75 um in rows, and the column is as wide as the keep-out and as tall as the die less the keep-out and the band. With the band at the macro height the die shrinks to 361.260 x 240.840 um, the west column closes, and the layout check counts 13,976 um2 of placeable area (run top_18). The top held 5,059 um2 of cells after placement there, 36.2%; with the 6,366 um2 of routed cells of run top_15 it would be 45.6%. That is the highest figure that this outline allows, and it is reached only with no rows below the macros.
+
+Three attempts that the derivation says can raise the figure were judged at placement and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Attempt
+     - Placed utilization
+     - Global route
+   * - top_18
+     - the band trimmed to the macro height, the pin channels kept at 8.64 um: each bank's read side (137 um2) and ingress share (94 um2), with half as much again for repair, fill two channels 33.75 um tall to 51% at the placement density
+     - 36.2% of 13,976 um2
+     - 45,357 tracks of overflow, horizontal, over and beside banks 1 to 3
+   * - top_20
+     - the lane shaped so that the die's width and height bind together (76.896 x 193.860 um at 68.02%), which closes the west column
+     - 27.8% of 17,629 um2
+     - 2,850 tracks, horizontal, at bank 2 and the routing channel below it
+   * - top_21
+     - 2.43 um of the rows below the macros traded for routing channel (band 38.61 um, channel 8.37 um), the die unchanged
+     - 27.9% of 18,177 um2
+     - stopped in the repair after global routing (72,645 long wires, placement failed)
+
+Each attempt takes room from the east-west traffic of the band. Over the macros only M6 runs horizontally, and the phase bus from the NCO in the middle gap to the outer lanes crosses banks 1 and 2 in the rows below the macros, the routing channel and M6 over the macros. The outline is therefore the one sized from the lane, with the band's 7 um of rows, and the top's utilization stays open in the project's pending list at 32.3%.
 
 The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power, in wide straps over the die outside the keep-out. Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top reaches the lanes from M8 through M7, and the macros' M4 supply pins through an M5 and M6 macro grid. The top's M5 straps are at half the M6 pitch, because the rows' 18 nm rails drop fast across the pin channels between the FIFO macros. Supplies are fed at bump sites every 50 um in each direction, each over its 16 um pad footprint on the M9 straps, none in the keep-out. Every bump row holds both supplies, VSS half a pitch east of VDD, so that the north band is as close to VSS as to VDD. The static drop is shared out as 1% inside a lane and 2% in the top.
 
@@ -317,7 +352,7 @@ The candidates were timed alone by ``scripts/mux_balance.py``, one corner a sess
 
 The last three meet both bounds at both corners, also without wires, and so do their clk_dac_b paths. The last is chosen for the rate-switch test. It keeps at least 0.10 ps from either bound in every case, where the first of the three keeps 0.04 ps. With every delay rounded to 1 ps, as that simulation takes it, its rise and fall come out equal at both corners, where the second is 2 ps apart at FF. Its clk_dac_b path passes a fall 0.17 ps (FF) to 0.99 ps (SS) faster than a rise. The margin needs short wires from each inverter to the NAND gate. With the routed wire of the test mux output (1.08 fF, against 0.08 fF from the clock gate to the inverter) in their place, the clk_dac_a fall came out 0.42 ps faster than the rise at SS and 0.43 ps at FF, past the bound.
 
-Measured flat across the routed top and its four lanes (run top_15, ``make flat``), the lane clock reaches 54,978 sinks with 78.4 ps of skew and 580.5 ps of insertion at SS in the full mode (75.9 ps and 379.0 ps at FF), and 579.2 ps of insertion at SS in the reduced mode. clk_host has at most 16.1 ps of skew over its 1,166 sinks.
+Measured flat across the routed top and its four lanes (run top_28, ``make flat``), the lane clock reaches 54,978 sinks with 54.4 ps of skew and 552.1 ps of insertion at SS in the full mode (56.6 ps and 357.9 ps at FF), and 565.8 ps of insertion at SS in the reduced mode. clk_host has at most 12.4 ps of skew over its 1,166 sinks.
 
 Frequency-tracking loop
 -----------------------

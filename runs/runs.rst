@@ -246,3 +246,163 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - 47,923 cells (fill, decap and taps aside), 35.7% of the placeable area
      - top_15.rst
+   * - lane_08
+     - txrs_lane
+     - GDS (flow)
+     - +11 (final report)
+     - 0
+     - met
+     - 6 tracks after the last global route
+     - 0
+     - 68.14% placed
+     - lane_08.rst
+   * - lane_09
+     - txrs_lane
+     - global route, four placement settings
+     - not read
+     - not read
+     - not read
+     - 16, 2, 0, 7 tracks
+     - not run
+     - 68% placed
+     - lane_08.rst
+   * - lane_10
+     - txrs_lane
+     - GDS (flow)
+     - +11.55 (final report)
+     - 0
+     - met
+     - 0
+     - 0
+     - 68.14% placed, 70.12% routed
+     - lane_08.rst
+   * - lane_11
+     - txrs_lane
+     - GDS (flow), 76.896 x 193.860 um
+     - not read
+     - not read
+     - not read
+     - 5 tracks
+     - 0
+     - 68.02% placed
+     - top_20.rst
+   * - top_16
+     - txrs_top
+     - GDS, ECO stage
+     - met (final report)
+     - 0
+     - met
+     - 0
+     - 2
+     - 26.3% of the placeable area placed
+     - top_16.rst
+   * - top_17
+     - txrs_top
+     - GDS, ECO stage
+     - -5.21 (final report)
+     - -5.21
+     - met
+     - 4 tracks
+     - 2
+     - 26.3% placed
+     - top_16.rst
+   * - top_18
+     - txrs_top
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - 45,357 tracks
+     - not run
+     - 36.2% placed
+     - top_18.rst
+   * - top_19
+     - txrs_top
+     - GDS, ECO stage
+     - -12.70 (final report)
+     - -202.82
+     - met
+     - 8 tracks
+     - 0
+     - 26% placed
+     - top_16.rst
+   * - top_20
+     - txrs_top
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - 2,850 tracks
+     - not run
+     - 27.8% placed
+     - top_20.rst
+   * - top_21
+     - txrs_top
+     - global route repair (failed)
+     - not read
+     - not read
+     - not read
+     - 6 tracks, then placement failed
+     - not run
+     - 27.9% placed
+     - top_21.rst
+   * - top_22
+     - txrs_top
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - 15,575 tracks
+     - not run
+     - not read
+     - top_21.rst
+   * - top_23
+     - txrs_top
+     - global route (failed)
+     - not read
+     - not read
+     - not read
+     - 4,349 tracks
+     - not run
+     - not read
+     - top_21.rst
+   * - top_24
+     - txrs_top
+     - global route, not comparable
+     - not read
+     - not read
+     - not read
+     - 16 to 39,049 tracks
+     - not run
+     - not read
+     - top_21.rst
+   * - top_25
+     - txrs_top
+     - GDS, ECO stage
+     - -99.20 (final report)
+     - -795.45
+     - met
+     - 214 tracks
+     - 0
+     - not read
+     - top_21.rst
+   * - top_26
+     - txrs_top
+     - GDS, ECO stage
+     - met (final report)
+     - 0
+     - met
+     - 65 tracks
+     - 0
+     - not read
+     - top_21.rst
+   * - top_27
+     - txrs_top
+     - GDS, ECO stage
+     - met (final report)
+     - 0
+     - met
+     - 4 tracks
+     - 0
+     - not read
+     - top_21.rst
