@@ -5,6 +5,8 @@ Patchouli-TXRS is the transmit resampler of a 100G coherent access DSP whose far
 
 The design has two levels. The top level ``txrs_top`` holds the shared logic and the 16 FIFO macros. The lane partition ``txrs_lane`` is hardened once and placed four times, as ``u_lane0`` to ``u_lane3`` for the XI, XQ, YI and YQ lanes, west to east. The kit is ASAP7.
 
+The requirements estimate about 70,000 cells a lane and 30,000 in the top. As synthesized, with ``FARROW_ORDER`` 3, the top of its range, a lane has 55,597 cells and the top 21,430, 243,818 in all (the synthesis runs of lane_10 and top_28; 21,414 in the top before the glitch-free mux's NAND output stage). The locked limits' cell entries, 140,000 a lane and 60,000 in the top, are ceilings at twice each level's estimate, because synthesis settings alone move the count by half, and both levels pass the size check under them.
+
 Clocks and modes
 ----------------
 
