@@ -116,7 +116,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--band", type=float, default=1.0, help="depth of the exact band at each pin edge, um")
     parser.add_argument("--layers", default="M4 M5 M6", help="layers drawn exactly in the band")
-    parser.add_argument("--opening", type=float, default=0.0, help="wire behind a pin left open, um")
+    parser.add_argument("--opening", type=float, default=0.1, help="wire behind a pin left open, um")
     parser.add_argument("--cuts", default="V4 V5", help="cut layers between the band layers, bottom up")
     parser.add_argument("--closed", default="M4", help="band layers without pins, closed across the north band")
     parser.add_argument("--whole", default="M6", help="layers drawn exactly over the whole block")
@@ -214,6 +214,16 @@ def main():
                     x1, y1 = min(a[2], b[2]), min(a[3], b[3])
                     if x1 > x0 and y1 > y0:
                         overlaps.add((x0, y0, x1, y1))
+        # Under a north pin's opening the block's own cut joins the pin to the wire behind it, on the pin's net.
+        # The parent's wire may run over it there, and with the lower layer closed across the north band the
+        # parent has no via of that layer anywhere near. Closed, such a cut read as a short with the parent's
+        # wire over it (runs top_16, top_17); without the opening, the pin's wire end met the block's wire
+        # behind it, and the sign-off's end-of-line rule on M5 failed at 5,977 places (run top_29).
+        if lower in arguments.closed.split():
+            holes = [hole for hole in openings.get(upper, []) if hole[3] >= height]
+            overlaps = {cut_rect for cut_rect in overlaps
+                        if not any(cut_rect[0] < hole[2] and hole[0] < cut_rect[2] and cut_rect[1] < hole[3]
+                                   and hole[1] < cut_rect[3] for hole in holes)}
         joined.setdefault(cut, []).extend(sorted(overlaps))
 
     # The parent needs no wire of its own on a band layer without pins. Left open between the block's shapes at
