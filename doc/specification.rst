@@ -225,7 +225,7 @@ Banks 0 and 3 are centred over their lanes. Banks 1 and 2 are pushed apart as fa
 
 Global placement is steered by exclusive regions, which are removed once it has ended, because the clock tree's and repair's buffers belong to no region. The NCO fills the middle gap, so that the phase bus and the carry copies are about equally far from all four banks and lanes. Each bank's read side and host ingress register fill its two pin channels. The loop, the lane-domain registers and their bus handshake stand at the top of the column above the keep-out and reach the NCO by the step and snapshot words. The glitch-free mux and the test mux stand at the east end of the strip, beside the DAC clock pins. The rest of the strip and the lower column are closed to global placement, which otherwise spreads the band's overflow there, far from the banks. Afterwards each DAC port buffer is put straight below the lane pin that drives it, and any unit cell still in the strip or the column, or a bank's cell outside the stretch of band around its bank, is moved to the mean position of the pins it shares nets with before legalization.
 
-The lane's abstract grows its shapes to merge them instead of closing whole layers, but for M6, which it draws exactly over the whole lane: the lane uses about 6% of its M6 tracks, its exact M6 shapes cover 13% of its area where the grown ones covered 40%, and the top routes east-west traffic on M6 over the lanes as well as over the macros and in the routing channel. Within 1 um of the lane's north and south pin edges the abstract has the exact shapes on M4 and M5 too, because the grown shapes covered the pins, and the cut layers between them are closed wherever the lane's shapes overlap. M4 is closed across the north band, so that the top reaches each input pin on M5 or from above and never lands on the lane's own cut below the pin.
+The lane's abstract grows its shapes to merge them instead of closing whole layers, but for M6, which it draws exactly over the whole lane: the lane uses about 6% of its M6 tracks, its exact M6 shapes cover 13% of its area where the grown ones covered 40%, and the top routes east-west traffic on M6 over the lanes as well as over the macros and in the routing channel. Within 1 um of the lane's north and south pin edges the abstract has the exact shapes on M4 and M5 too, because the grown shapes covered the pins, and each pin and 0.1 um of the lane's wire behind it are left open. The cut layers between them are closed wherever the lane's shapes overlap, except the lane's own V4 cuts under the north openings, which are on the pin's net. M4 is closed across the north band, so that the top reaches each input pin on M5 or from above and has no V4 near those cuts.
 
 The lane is sized from its placed cell area at 68% utilization, and the top follows from the lane. The lane's width is the narrowest on its 0.432 um grid that holds the synthesized cells at 68% under a die whose width binds. Placement adds repair buffers, so the height is then set from the placed cell area, at 68%, to the nearest two rows. That makes the lane 2.7 um taller than a width-bound die gives it: the die's height, the lane's plus the strip, the routing channel and the band, binds, its width is 1.5 times that, and the width left over becomes a placeable column west of the lanes. The layout check holds the placed lane to 67.5 to 68.5%. The sizes below are those of runs lane_10 and top_28.
 
