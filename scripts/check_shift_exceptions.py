@@ -133,8 +133,9 @@ def main(argv=None):
     # drivers through buffers and inverters back to the port, with an even number of inversions
     driver = {}
     for cell, name, pins in instances:
-        if re.match(r"(BUF|INV)", cell) and "Y" in pins and "A" in pins:
-            driver[pins["Y"]] = (pins["A"], cell.startswith("INV"))
+        # repair also takes the kit's clock inverters (CKINVDC) for inverter pairs
+        if re.match(r"(BUF|INV|CKINV)", cell) and "Y" in pins and "A" in pins:
+            driver[pins["Y"]] = (pins["A"], not cell.startswith("BUF"))
     reached = 0
     for cell, name, pins in instances:
         if not (cell.startswith("SDFH") or cell.startswith("ICG")):

@@ -16,9 +16,13 @@ NETLIST = """module txrs_top (scan_en, scan_in, clk, d, q);
   output q;
   wire se_buffered;
   wire se_inverted;
+  wire se_pair_a;
+  wire se_pair_b;
   wire gclk;
   BUFx2_ASAP7_75t_R se_buffer (.A(scan_en), .Y(se_buffered));
   INVx1_ASAP7_75t_R se_inverter (.A(scan_en), .Y(se_inverted));
+  CKINVDCx20_ASAP7_75t_R se_clock_inverter (.A(scan_en), .Y(se_pair_a));
+  INVx2_ASAP7_75t_R se_pair_inverter (.A(se_pair_a), .Y(se_pair_b));
   ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(d), .SE(se_buffered), .GCLK(gclk));
   SDFHx1_ASAP7_75t_L flop (.CLK(gclk), .D(d), .SE(SE_NET), .SI(scan_in), .QN(q));
 endmodule
@@ -59,3 +63,14 @@ def test_missing_liberty_cell_fails(tmp_path):
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 1, result.stdout
     assert "SDFHx9_ASAP7_75t_L: not found in the Liberty files" in result.stdout
+
+
+def test_enable_through_a_clock_inverter_pair_passes(tmp_path):
+    code, output = run(tmp_path, "se_pair_b")
+    assert code == 0, output
+
+
+def test_enable_through_one_clock_inverter_fails(tmp_path):
+    code, output = run(tmp_path, "se_pair_a")
+    assert code == 1, output
+    assert "FAIL flop (SDFHx1_ASAP7_75t_L): SE is not driven from scan_en" in output, output
