@@ -6,7 +6,8 @@ from pathlib import Path
 
 LATENCY_LIMIT = 16
 HEADER = re.compile(r"run latency, seed (\d+), clk_dac_a period ([\d.]+) ns, FARROW_ORDER (\d+)")
-SUMMARY = re.compile(r"run latency: (\d+) checks, (\d+) failures, (\d+) lane cycles, (\d+) ns")
+# the bench may add what its monitors covered, such as the cycles in which ahb_hrdata was checked
+SUMMARY = re.compile(r"run latency: (\d+) checks, (\d+) failures, (\d+) lane cycles, (\d+) ns(?:, ahb_hrdata checked in \d+ clk_ahb cycles)?")
 BODY = {
     "farrow": re.compile(r"  Farrow reference: (\d+) vectors, (\d+) differ"),
     "stream": re.compile(r"  stream (\S+): (\d+) cycles, (\d+) differ"),
