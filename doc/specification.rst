@@ -227,7 +227,7 @@ Global placement is steered by exclusive regions, which are removed once it has 
 
 The lane's abstract grows its shapes to merge them instead of closing whole layers, but for M6, which it draws exactly over the whole lane: the lane uses about 6% of its M6 tracks, its exact M6 shapes cover 13% of its area where the grown ones covered 40%, and the top routes east-west traffic on M6 over the lanes as well as over the macros and in the routing channel. Within 1 um of the lane's north and south pin edges the abstract has the exact shapes on M4 and M5 too, because the grown shapes covered the pins, and each pin and 0.1 um of the lane's wire behind it are left open. The cut layers between them are closed wherever the lane's shapes overlap, except the lane's own V4 cuts under the north openings, which are on the pin's net. M4 is closed across the north band, so that the top reaches each input pin on M5 or from above and has no V4 near those cuts.
 
-The lane is sized from its placed cell area at 68% utilization, and the top follows from the lane. The lane's width is the narrowest on its 0.432 um grid that holds the synthesized cells at 68% under a die whose width binds. Placement adds repair buffers, so the height is then set from the placed cell area, at 68%, to the nearest two rows. That makes the lane 2.7 um taller than a width-bound die gives it: the die's height, the lane's plus the strip, the routing channel and the band, binds, its width is 1.5 times that, and the width left over becomes a placeable column west of the lanes. The layout check holds the placed lane to 67.5 to 68.5%. The sizes below are those of runs lane_10 and top_28.
+The lane is sized from its placed cell area at 68% utilization, and the top follows from the lane. The lane's width is the narrowest on its 0.432 um grid that holds the synthesized cells at 68% under a die whose width binds. Placement adds repair buffers, so the height is then set from the placed cell area, at 68%, to the nearest two rows. That makes the lane 2.7 um taller than a width-bound die gives it: the die's height, the lane's plus the strip, the routing channel and the band, binds, its width is 1.5 times that, and the width left over becomes a placeable column west of the lanes. The layout check holds the placed lane to 67.5 to 68.5%. The sizes below are those of runs lane_10 and top_31 (the release run, whose lane equals lane_10).
 
 .. list-table::
    :header-rows: 1
@@ -258,10 +258,10 @@ The lane is sized from its placed cell area at 68% utilization, and the top foll
      - 46.548 x 82.890 um
    * - top placeable area
      - band, column above the keep-out, west column and strip, less macros and blockages
-     - 18,940 um2 (routed layout check, run top_28)
+     - 18,940 um2 (routed layout check, run top_31)
    * - top utilization
      - routed cells, fill, decap and taps aside
-     - 6,108 um2 of routed cells, 32.3%, against the planned 62%
+     - 6,169 um2 of routed cells, 32.6%, against the planned 62%
 
 Top utilization
 ~~~~~~~~~~~~~~~
@@ -290,7 +290,7 @@ Three attempts that the derivation says can raise the figure were judged at plac
      - 27.9% of 18,177 um2
      - stopped in the repair after global routing (72,645 long wires, placement failed)
 
-Each attempt takes room from the east-west traffic of the band. Over the macros only M6 runs horizontally, and the phase bus from the NCO in the middle gap to the outer lanes crosses banks 1 and 2 in the rows below the macros, the routing channel and M6 over the macros. The outline is therefore the one sized from the lane, with the band's 7 um of rows, and the top's utilization stays open in the project's pending list at 32.3%.
+Each attempt takes room from the east-west traffic of the band. Over the macros only M6 runs horizontally, and the phase bus from the NCO in the middle gap to the outer lanes crosses banks 1 and 2 in the rows below the macros, the routing channel and M6 over the macros. The outline is therefore the one sized from the lane, with the band's 7 um of rows, and the top's utilization stays open in the project's pending list at 32.6%.
 
 The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power, in wide straps over the die outside the keep-out. Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top reaches the lanes from M8 through M7, and the macros' M4 supply pins through an M5 and M6 macro grid. The top's M5 straps are at half the M6 pitch, because the rows' 18 nm rails drop fast across the pin channels between the FIFO macros. Supplies are fed at bump sites every 50 um in each direction, each over its 16 um pad footprint on the M9 straps, none in the keep-out. Every bump row holds both supplies, VSS half a pitch east of VDD, so that the north band is as close to VSS as to VDD. The static drop is shared out as 1% inside a lane and 2% in the top.
 
@@ -354,7 +354,7 @@ The candidates were timed alone by ``scripts/mux_balance.py``, one corner a sess
 
 The last three meet both bounds at both corners, also without wires, and so do their clk_dac_b paths. The last is chosen for the rate-switch test. It keeps at least 0.10 ps from either bound in every case, where the first of the three keeps 0.04 ps. With every delay rounded to 1 ps, as that simulation takes it, its rise and fall come out equal at both corners, where the second is 2 ps apart at FF. Its clk_dac_b path passes a fall 0.17 ps (FF) to 0.99 ps (SS) faster than a rise. The margin needs short wires from each inverter to the NAND gate. With the routed wire of the test mux output (1.08 fF, against 0.08 fF from the clock gate to the inverter) in their place, the clk_dac_a fall came out 0.42 ps faster than the rise at SS and 0.43 ps at FF, past the bound.
 
-Measured flat across the routed top and its four lanes (run top_28, ``make flat``), the lane clock reaches 54,978 sinks with 54.4 ps of skew and 552.1 ps of insertion at SS in the full mode (56.6 ps and 357.9 ps at FF), and 565.8 ps of insertion at SS in the reduced mode. clk_host has at most 12.4 ps of skew over its 1,166 sinks.
+Measured flat across the routed top and its four lanes (release run top_31, ``make flat``), the lane clock reaches 54,978 sinks with 50.8 ps of skew and 532.4 ps of insertion at SS in the full mode (57.6 ps and 353.0 ps at FF), and 544.3 ps of insertion at SS in the reduced mode. clk_host has at most 17.2 ps of skew over its 1,166 sinks.
 
 Frequency-tracking loop
 -----------------------

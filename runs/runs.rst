@@ -406,3 +406,63 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - not read
      - top_21.rst
+   * - top_28
+     - txrs_top
+     - GDS, ECO stage
+     - met (final report)
+     - 0
+     - met
+     - 4 tracks
+     - 0
+     - 32.3% of the placeable area routed
+     - top_21.rst
+   * - lane_12
+     - txrs_lane
+     - whole sign-off, first release run (SIGNOFF PASS)
+     - +15.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 68.14% placed, 70.12% routed
+     - top_29.rst
+   * - top_29
+     - txrs_top
+     - whole sign-off, first release run (routing failed)
+     - +21.2
+     - 0
+     - +4.1
+     - 4 tracks
+     - 0
+     - 32.3% routed
+     - top_29.rst
+   * - top_30
+     - txrs_top
+     - GDS, ECO stage, sign-off routing check
+     - met (final report)
+     - 0
+     - met
+     - 1 track
+     - 0
+     - 32.6% routed
+     - top_29.rst
+   * - lane_13
+     - txrs_lane
+     - whole sign-off, release run (SIGNOFF PASS)
+     - +15.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 55,597 cells after synthesis, 70.12% routed
+     - release.rst
+   * - top_31
+     - txrs_top
+     - whole sign-off, release run (SIGNOFF PASS)
+     - +28.6
+     - 0
+     - +2.2
+     - 1 track
+     - 0
+     - 21,430 cells after synthesis, 32.6% of the placeable area routed
+     - release.rst
