@@ -82,3 +82,8 @@ switch-rtl: $(SWITCH_CELLS) $(SWITCH_BENCH)
 	  $(SWITCH_BENCH) +test=switch20 +handovers=$(SWITCH_HANDOVERS) $(SWITCH_PLUSARGS); echo "exit $$?"; } > $(SWITCH)/rtl/sim.log 2>&1
 	grep -h '^SWITCH MONITOR\|^BENCH\|^FIGURE\|^exit' $(SWITCH)/rtl/sim.log
 	grep -qx 'exit 0' $(SWITCH)/rtl/sim.log && grep -qx 'BENCH PASS' $(SWITCH)/rtl/sim.log && grep -qx 'SWITCH MONITOR PASS' $(SWITCH)/rtl/sim.log
+
+# the result table for chip integration from the two runs of switch-corners, which are not run again here
+.PHONY: switch-table
+switch-table:
+	python3 tb/switch/switch_table.py --ss $(SWITCH)/run_ss --ff $(SWITCH)/run_ff --output $(SWITCH)/switch_test.rst

@@ -44,6 +44,32 @@ module pulse_monitor #(
   int after_handover = 0;
   real shortest_beside_ps = 1.0e9;
 
+  // Every phase within near_cycles cycles of the probe (twice as many phases) before or after a hand-over is
+  // near it, and every other phase is steady running. The newest phases wait in a ring until they are too old
+  // to be near the next hand-over, and only then count as steady.
+  localparam int RING = 512;
+  int near_cycles = 16;
+  real ring_width_ps [RING];
+  realtime ring_start [RING];
+  bit ring_level [RING];
+  bit ring_near [RING];
+  int ring_first = 0;
+  int ring_count = 0;
+
+  // the hand-over whose later phases are still being taken
+  int open_handover = -1;
+  realtime open_at = 0.0;
+  real open_low_ps = 0.0;
+  real open_shortest_ps [2];
+  int open_before = 0;
+  int open_after = 0;
+
+  int near_phases = 0;
+  real near_shortest_ps [2] = '{1.0e9, 1.0e9};
+  int steady_phases = 0;
+  real steady_shortest_ps [2] = '{1.0e9, 1.0e9};
+  realtime steady_shortest_at [2] = '{0.0, 0.0};
+
   // delay from the rising edge at the DAC clock pin to the rising edge here, per clock
   realtime port_rise [2] = '{-1.0, -1.0};
   real delay_min_ps [2] = '{1.0e9, 1.0e9};
@@ -51,6 +77,9 @@ module pulse_monitor #(
 
   initial begin
     void'($value$plusargs("min_phase_ps=%f", min_phase_ps));
+    void'($value$plusargs("near_cycles=%d", near_cycles));
+    if (near_cycles < 1 || 2 * near_cycles >= RING)
+      txrs_tb.fail($sformatf("%s: +near_cycles=%0d, from 1 to %0d allowed", NAME, near_cycles, RING / 2 - 1));
     handover_ps = 1100.0 * (txrs_tb.period_dac_a > txrs_tb.period_dac_b ? txrs_tb.period_dac_a : txrs_tb.period_dac_b) / 2.0;
   end
 
@@ -67,9 +96,59 @@ module pulse_monitor #(
     return real'(longint'(span * 1.0e3 + 0.5));
   endfunction
 
+  function automatic string figure(real width_ps);
+    if (width_ps >= 1.0e9) return "none";
+    return $sformatf("%0.0f ps", width_ps);
+  endfunction
+
+  // index 1 of the shortest phases is high, index 0 low
+  function automatic void add_steady(int slot);
+    if (ring_near[slot]) return;
+    steady_phases++;
+    if (ring_width_ps[slot] < steady_shortest_ps[ring_level[slot]]) begin
+      steady_shortest_ps[ring_level[slot]] = ring_width_ps[slot];
+      steady_shortest_at[ring_level[slot]] = ring_start[slot];
+    end
+  endfunction
+
+  function automatic void add_near(int slot);
+    if (ring_width_ps[slot] < open_shortest_ps[ring_level[slot]]) open_shortest_ps[ring_level[slot]] = ring_width_ps[slot];
+    if (ring_near[slot]) return;
+    ring_near[slot] = 1'b1;
+    near_phases++;
+    if (ring_width_ps[slot] < near_shortest_ps[ring_level[slot]]) near_shortest_ps[ring_level[slot]] = ring_width_ps[slot];
+  endfunction
+
+  function automatic int keep(real width_ps, bit level, realtime start);
+    int slot;
+    slot = (ring_first + ring_count) % RING;
+    ring_width_ps[slot] = width_ps;
+    ring_level[slot] = level;
+    ring_start[slot] = start;
+    ring_near[slot] = 1'b0;
+    ring_count++;
+    return slot;
+  endfunction
+
+  function automatic void drop_oldest(int keep_count);
+    while (ring_count > keep_count) begin
+      add_steady(ring_first);
+      ring_first = (ring_first + 1) % RING;
+      ring_count--;
+    end
+  endfunction
+
+  function automatic void close_handover();
+    if (open_handover < 0) return;
+    $display("  %s near hand-over %0d at %0.3f ns: shortest high %s, shortest low %s in %0d phases before and %0d after, hand-over low %0.0f ps",
+             NAME, open_handover, open_at, figure(open_shortest_ps[1]), figure(open_shortest_ps[0]), open_before,
+             open_after, open_low_ps);
+    open_handover = -1;
+  endfunction
+
   always @(probe) begin
     real width_ps, delay_ps;
-    int source;
+    int source, slot;
     if (probe !== 1'b0 && probe !== 1'b1) begin
       if (armed) begin
         unknown_values++;
@@ -109,6 +188,26 @@ module pulse_monitor #(
         end
         earlier_ps[1] = earlier_ps[0];
         earlier_ps[0] = width_ps;
+
+        // near a hand-over or steady
+        if (!last_level && width_ps > handover_ps) begin
+          close_handover();
+          open_handover = handovers - 1;
+          open_at = last_edge;
+          open_low_ps = width_ps;
+          open_shortest_ps = '{1.0e9, 1.0e9};
+          open_before = ring_count;
+          open_after = 0;
+          for (int k = 0; k < ring_count; k++) add_near((ring_first + k) % RING);
+        end else begin
+          slot = keep(width_ps, last_level, last_edge);
+          if (open_handover >= 0) begin
+            add_near(slot);
+            open_after++;
+            if (open_after == 2 * near_cycles) close_handover();
+          end
+          drop_oldest(2 * near_cycles);
+        end
         txrs_tb.checks++;
         if (LIMITED && width_ps < min_phase_ps) begin
           short_phases++;
@@ -136,10 +235,17 @@ module pulse_monitor #(
   // enough phases, the hand-overs made, every pulse of the mux output and no other, nothing unknown
   function automatic int summary(int expected_handovers, int least_phases, int mux_high_phases);
     int found;
+    close_handover();
+    drop_oldest(0);
     $display("SWITCH MONITOR %s: %0d high and %0d low phases, %0d hand-overs, shortest high %0.0f ps at %0.3f ns, shortest low %0.0f ps at %0.3f ns, shortest beside a hand-over %0.0f ps, %0d too short, %0d unknown, from clk_dac_a %s, from clk_dac_b %s",
              NAME, high_phases, low_phases, handovers, shortest_high_ps, shortest_high_at, shortest_low_ps,
              shortest_low_at, shortest_beside_ps, short_phases, unknown_values, span(delay_min_ps[0], delay_max_ps[0]),
              span(delay_min_ps[1], delay_max_ps[1]));
+    $display("SWITCH MONITOR %s steady running: %0d phases, shortest high %s at %0.3f ns, shortest low %s at %0.3f ns",
+             NAME, steady_phases, figure(steady_shortest_ps[1]), steady_shortest_at[1], figure(steady_shortest_ps[0]),
+             steady_shortest_at[0]);
+    $display("SWITCH MONITOR %s near hand-overs: %0d phases within %0d cycles, shortest high %s, shortest low %s",
+             NAME, near_phases, near_cycles, figure(near_shortest_ps[1]), figure(near_shortest_ps[0]));
     found = short_phases + unknown_values;
     if (high_phases < least_phases || low_phases < least_phases) begin
       $display("SWITCH MONITOR %s: fewer than %0d phases seen", NAME, least_phases);
