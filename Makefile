@@ -396,7 +396,8 @@ top-equiv: $(TOP_EQUIV_NETLIST)
 .PHONY: check-test layout-check
 check-test:
 	python3 -m pytest -q tests/test_check_layout.py tests/test_check_route.py tests/test_check_cells.py \
-	  tests/test_check_latency.py tests/test_clock_report.py tests/test_check_shift_exceptions.py
+	  tests/test_check_latency.py tests/test_clock_report.py tests/test_check_shift_exceptions.py \
+	  tests/test_check_handoff.py tests/test_switch_table.py tests/test_pin_access.py
 
 layout-check: $(LANE)/placed.def $(TOP)/placed.def
 	python3 scripts/check_layout.py --level txrs_lane --def $(LANE)/placed.def --config flow/txrs_lane/config.mk \
@@ -426,20 +427,18 @@ CORNERS_ALL := ss tt ff
 results_of = $(if $(filter txrs_lane,$(1)),$(LANE_RESULTS),$(TOP_FINAL))
 level_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
 
-.PHONY: gds lef lib netlist spef sdc handoff
+.PHONY: odb gds lef lib netlist spef sdc handoff handoff-check clock-reports
+odb: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).odb)
 gds: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds)
 netlist: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v)
-spef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).spef)
+spef: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
 lef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
-lib: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
-handoff: gds netlist spef lef lib sdc
+lib: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)))
+sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+clock-reports: $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt
+handoff: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF)/switch_test.rst handoff-check
 
 $(HANDOFF)/txrs_lane/txrs_lane.%: $(LANE_RESULTS)/6_final.%
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/txrs_top/txrs_top.def: $(TOP)/final.def
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -447,41 +446,96 @@ $(HANDOFF)/txrs_top/txrs_top.%: $(TOP_FINAL)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-# the lane's views are the ones that the top was built against
+# The kit has one set of extraction rules, so the routed extraction serves every corner.
+$(HANDOFF)/txrs_lane/txrs_lane_%.spef: $(LANE_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/txrs_top/txrs_top_%.spef: $(TOP_FINAL)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# The lane's LEF is the one that the top was built against. Liberty of both levels is written from the routed
+# and extracted layout for each mode and corner, a session each, because case analysis differs between the
+# modes (the top's full mode has no clk_dac_b arcs, and only shift has the scan arcs).
 $(HANDOFF)/txrs_lane/txrs_lane.lef: $(LANE_VIEWS)/txrs_lane.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/txrs_lane/txrs_lane_%.lib: $(LANE_VIEWS)/txrs_lane.lef
-	mkdir -p $(@D)
-	cp $(LANE_VIEWS)/txrs_lane_$*.lib $@
+HANDOFF_VIEWS := $(HANDOFF)/views
 
-# the top's views, one corner per session from the routed top
-define top_view
-	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(TOP_FINAL)/6_final.odb TXRS_SPEF=$(TOP_FINAL)/6_final.spef \
-	  TXRS_CORNER=$(1) TXRS_LIBS="$(call level_libs,txrs_top,$(1))" TXRS_SDC=$(TXRS_CONSTRAINTS)/txrs_top/full.sdc \
-	  TXRS_VIEWS=$(HANDOFF)/txrs_top TXRS_DESIGN=txrs_top \
-	  $(call PNR,$(TOP_THREADS)) flow/common/abstract.tcl > $(HANDOFF)/txrs_top/abstract_$(1).log 2>&1 \
-	  || { tail $(HANDOFF)/txrs_top/abstract_$(1).log; exit 1; }
+# $(call view_rule,LEVEL,MODE,CORNER)
+define view_rule
+$(HANDOFF_VIEWS)/$(1)/$(2)_$(3)/$(1)_$(3).lib: $(call results_of,$(1))/6_final.odb $(call results_of,$(1))/6_final.spef \
+  flow/common/abstract.tcl $(if $(filter txrs_top,$(1)),$(TOP_SDC),$(LANE_SDC))
+	mkdir -p $$(@D)
+	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(1))/6_final.odb TXRS_SPEF=$(call results_of,$(1))/6_final.spef \
+	  TXRS_CORNER=$(3) TXRS_LIBS="$(call level_libs,$(1),$(3))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(1)/$(2).sdc \
+	  TXRS_VIEWS=$$(@D) TXRS_DESIGN=$(1) \
+	  $(call PNR,4) flow/common/abstract.tcl > $$(@D)/abstract.log 2>&1 || { tail $$(@D)/abstract.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF_VIEWS)/$(1)/$(2)_$(3)/$(1)_$(3).lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+
 endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),\
+  $(eval $(call view_rule,$(level),$(mode),$(corner))))))
 
-$(HANDOFF)/txrs_top/txrs_top.lef: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef flow/common/abstract.tcl $(TOP_SDC)
+# the top's abstract, with each pin and the wires beside it drawn exactly, so that a router at the chip reaches it
+TOP_ABSTRACTS := $(HANDOFF_VIEWS)/txrs_top/full_ss
+$(HANDOFF)/txrs_top/txrs_top.lef: $(TOP_ABSTRACTS)/txrs_top_ss.lib flow/common/pin_access.py
 	mkdir -p $(@D)
-	$(call top_view,ss)
-	$(call top_view,ff)
-	$(call top_view,tt)
-	cp $(HANDOFF)/txrs_top/txrs_top_grown.lef $@
-
-$(HANDOFF)/txrs_top/txrs_top_%.lib: $(HANDOFF)/txrs_top/txrs_top.lef
-	test -s $@
+	python3 flow/common/pin_access.py --grown $(TOP_ABSTRACTS)/txrs_top_grown.lef --exact $(TOP_ABSTRACTS)/txrs_top_exact.lef \
+	  --out $@.new
+	mv $@.new $@
 
 $(HANDOFF)/%.sdc: flow/common/write_sdc.tcl $(LANE_SDC) $(TOP_SDC)
 	mkdir -p $(@D)
 	$(eval level := $(word 1,$(subst /, ,$*)))
-	$(eval mode := $(lastword $(subst _, ,$*)))
-	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(level))/6_final.odb TXRS_LIBS="$(call level_libs,$(level),ss)" \
-	  TXRS_SDC=$(TXRS_CONSTRAINTS)/$(level)/$(mode).sdc TXRS_OUT=$@ \
+	$(eval mode := $(word 3,$(subst _, ,$(notdir $*))))
+	$(eval corner := $(word 4,$(subst _, ,$(notdir $*))))
+	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(level))/6_final.odb TXRS_SPEF=$(call results_of,$(level))/6_final.spef \
+	  TXRS_LIBS="$(call level_libs,$(level),$(corner))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(level)/$(mode).sdc TXRS_OUT=$@ \
 	  $(call PNR,4) flow/common/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail $(@:.sdc=.log); exit 1; }
+
+# Read-back of every view by the timer, one session each, and of each GDS. The top is read with the lane's
+# hand-off Liberty. A session that stops is left to the check, which fails on its log.
+READBACK := $(HANDOFF)/readback
+READBACK_MODE_CORNERS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(mode):$(corner)))
+handoff_libs = $(call corner_libs,$(3)) $(if $(filter txrs_top,$(1)),$(HANDOFF)/txrs_lane/txrs_lane_$(2)_$(3).lib $(MACRO_LIB))
+HANDOFF_FILES = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).odb $(level).gds $(level).lef \
+  $(level).v $(foreach corner,$(CORNERS_ALL),$(level)_$(corner).spef \
+  $(foreach mode,$(MODES),$(level)_$(mode)_$(corner).sdc $(level)_$(mode)_$(corner).lib))))
+
+# $(call readback_rule,LEVEL,KIND,NAME,VARIABLES)
+define readback_rule
+$(READBACK)/$(1)/$(3).log: $(HANDOFF_FILES) flow/common/readback.tcl
+	mkdir -p $$(@D)
+	{ PLATFORM_DIR=$(ASAP7_DIR) TXRS_LEVEL=$(1) TXRS_HANDOFF=$(HANDOFF) TXRS_READ=$(2) $(4) \
+	  $(call PNR,4) flow/common/readback.tcl; echo "exit $$$$?"; } > $$@ 2>&1
+READBACK_LOGS += $(READBACK)/$(1)/$(3).log
+endef
+
+TECH_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
+mode_of = $(word 1,$(subst :, ,$(1)))
+corner_of = $(word 2,$(subst :, ,$(1)))
+views_variables = TXRS_MODE=$(call mode_of,$(1)) TXRS_CORNER=$(call corner_of,$(1)) TXRS_TECH_LEF=$(TECH_LEF)
+database_variables = TXRS_MODE=$(call mode_of,$(2)) TXRS_CORNER=$(call corner_of,$(2)) \
+  TXRS_LIBS="$(call handoff_libs,$(1),$(call mode_of,$(2)),$(call corner_of,$(2)))"
+$(foreach level,$(LEVELS),$(foreach pair,$(READBACK_MODE_CORNERS),\
+  $(eval $(call readback_rule,$(level),views,views_$(call mode_of,$(pair))_$(call corner_of,$(pair)),$(call views_variables,$(pair))))))
+$(foreach level,$(LEVELS),\
+  $(eval $(call readback_rule,$(level),netlist,netlist,TXRS_LIBS="$(call handoff_libs,$(level),full,ss)")))
+$(foreach level,$(LEVELS),$(foreach pair,$(READBACK_MODE_CORNERS),\
+  $(eval $(call readback_rule,$(level),database,database_$(call mode_of,$(pair))_$(call corner_of,$(pair)),$(call database_variables,$(level),$(pair))))))
+
+handoff-check: $(HANDOFF)/readback.txt
+
+$(HANDOFF)/readback.txt: $(READBACK_LOGS) $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt \
+  $(HANDOFF)/switch_test.rst scripts/check_handoff.py
+	python3 scripts/check_handoff.py --handoff $(HANDOFF) --logs $(READBACK) --output $@.new
+	mv $@.new $@
 
 # the project's own netlist simulations and flat timing, on the routed levels
 LANE_FINAL_NETLIST := $(LANE_RESULTS)/6_final.v
@@ -490,6 +544,21 @@ include tools/gatesim.mk
 include tools/switch.mk
 include tb/gate/gate.mk
 include flow/flat/flat.mk
+
+# the clock reports of both functional modes from the flat sessions of the routed top and lanes
+$(HANDOFF)/clocks_%.txt: $(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/%_$(corner)/report.txt) scripts/clock_report.py
+	mkdir -p $(@D)
+	python3 scripts/clock_report.py --run $(FLAT_RUN) --modes $* --corners $(FLAT_CORNERS) --output $@.new
+	mv $@.new $@
+
+# the rate-switch test's table, from the runs at both corners
+$(SWITCH)/run_%/report.txt: $(TOP_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory switch SWITCH_CORNER=$* SWITCH_RUN=$(SWITCH)/run_$*
+
+$(HANDOFF)/switch_test.rst: $(SWITCH)/run_ss/report.txt $(SWITCH)/run_ff/report.txt
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory switch-table
+	cp $(SWITCH)/switch_test.rst $@
 
 # Sign-off of both levels from a clean checkout: each level to GDS, the command on each, then the project's own
 # reports that the command does not make. It runs outside CI.

@@ -172,7 +172,8 @@ def report(results, errors):
         "Arrivals are counted from the clock's port at the same edge. Skew is the spread of the late arrivals",
         "or of the early arrivals, whichever is wider, over every register and macro clock pin that the clock",
         "reaches, and insertion is the latest late arrival. The lane clock's sinks are those behind the",
-        "glitch-free mux. All times are in ps.",
+        "glitch-free mux. Each clock is then broken down by where its sinks are (each lane copy, the top's",
+        "registers and the FIFO macros), with the spread of the late arrivals in each. All times are in ps.",
         "",
     ]
     rows = [("mode", "corner", "lane sinks", "lane skew", "insertion", "host sinks", "host skew")]
@@ -192,9 +193,9 @@ def report(results, errors):
             clock = LANE_CLOCKS[mode] if role == "lane" else HOST_CLOCK
             lines.append(f"{clock}, {mode} {corner}: late skew {figures['late_skew']:.1f}, "
                          f"early skew {figures['early_skew']:.1f}, latest {figures['insertion']:.1f}")
-            region_rows = [("where", "sinks", "earliest late", "latest late")]
+            region_rows = [("where", "sinks", "earliest late", "latest late", "spread")]
             for place, (count, low, high) in sorted(figures["regions"].items()):
-                region_rows.append((place, count, f"{low:.1f}", f"{high:.1f}"))
+                region_rows.append((place, count, f"{low:.1f}", f"{high:.1f}", f"{high - low:.1f}"))
             lines += ["  " + line for line in table(region_rows)]
             for label in ("earliest", "latest"):
                 lines.append(f"  {label} sinks:")
