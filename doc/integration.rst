@@ -1,34 +1,473 @@
 Integration notes
 =================
 
-Patchouli-TXRS is delivered as one hardened top level, ``txrs_top``, which contains four placed copies of the hardened lane partition ``txrs_lane`` and the 16 FIFO macros. Chip integration places the top as a macro beside the DAC PLL, with its south-east keep-out over the PLL.
+Patchouli-TXRS is delivered to chip integration as one hardened block, ``txrs_top``, on ASAP7. The block is 371.844 x 248.130 um. It contains four placed copies of the hardened lane partition ``txrs_lane`` along its south edge (``u_lane0`` to ``u_lane3`` for the XI, XQ, YI and YQ lanes, west to east), the 16 FIFO macros ``fakeregfile_128x64`` in a band along its north edge, and the shared logic between them. The south-east corner is a keep-out for the DAC PLL. Both levels pass the sign-off command in the release runs lane_13 and top_31, and every figure below names the run that gave it.
 
-Clocks and resets
------------------
+The ports and registers are described in the interface document, and the register map in the specification, section Registers. These notes give what the chip needs around them.
 
-Both DAC clocks come from the DAC PLL and enter on the south edge beside the keep-out. They must both run whenever the block is out of reset, because the glitch-free mux's select synchronizers run on both and the mux only switches once the active side is seen off. ``clk_host``, ``clk_rx`` and ``clk_ahb`` are asynchronous to each other and to the DAC clocks. ``scan_clk`` is used in shift only and may be stopped otherwise.
+Pins
+----
 
-Each reset port belongs to one domain and may be asserted at any time, alone or together with others. Its effect is given in the specification, section Resets. A pulse must last at least four cycles of the slowest clock that it reaches (8 ns covers every domain). The transmit DSP on clk_host must share ``rst_host_n``, because ``host_ready`` is forced low by that reset without waiting for a clk_host edge.
+Every signal pin is a rectangle at the die edge, as wide as the layer's default wire width (0.024 um) and 0.192 um deep. Pins on the north and south edges are vertical on M5, and pins on the west edge are horizontal on M4. The east edge has no pins. Bus bits are placed in ascending order, west to east on the north and south edges and north to south on the west edge. Positions are pin centres in um from the block's south-west corner, as the abstract of top_31 gives them.
 
-Bring-up sequence
------------------
+.. list-table::
+   :header-rows: 1
 
-1. Release all four resets. The lane clock starts at full rate, the loop is open, and the lanes output zero.
-2. Program STEP_FULL and STEP_REDUCED, the gains of both rates (the specification's gain table gives the values for 1, 2, 5 and 10 Hz) and BO_DEPTH. Select the rate in CTRL.
-3. Start the host stream. When the FIFO holds BO_DEPTH words a build-out runs automatically, STATUS.running is set, and aligned output starts.
-4. Set CTRL.loop_en. The first snapshot after that reloads the phase detector, and STATUS.lock follows once the error stays within LOCK_THRESH for LOCK_COUNT updates.
+   * - Edge
+     - Ports (width)
+     - Layer
+     - Order and position
+   * - north
+     - ``host_data`` (1024)
+     - M5
+     - bits 256L to 256L+255 above bank L, x 23.772 to 307.596
+   * - north
+     - ``clk_host``, ``host_ready``, ``host_valid``, ``rst_host_n``
+     - M5
+     - in this order above the gap between banks 1 and 2, x 143.148 to 188.172
+   * - south
+     - ``dac_xi``, ``dac_xq``, ``dac_yi``, ``dac_yq`` (256 each)
+     - M5
+     - lane L's port below lane L, each bit straight below the lane pin that drives it at a pitch of 0.24 um, x 18.300 to 79.740, 96.060 to 157.500, 173.820 to 235.260 and 251.580 to 313.020
+   * - south
+     - ``clk_dac_a``, ``clk_dac_b``, ``rst_dac_n``
+     - M5
+     - in this order in the clock channel east of lane 3, beside the keep-out, x 320.988, 322.716 and 324.444
+   * - west
+     - ``clk_ahb``, ``rst_ahb_n``, ``ahb_haddr`` (8), ``ahb_hrdata`` (32), ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize`` (3), ``ahb_htrans`` (2), ``ahb_hwdata`` (32), ``ahb_hwrite``
+     - M4
+     - in this order from the north, y 246.876 to 214.092
+   * - west
+     - ``clk_rx``, ``rst_rx_n``, ``rx_phase`` (32), ``rx_ref_switch``
+     - M4
+     - in this order, y 213.708 to 200.268
+   * - west
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in`` (40), ``scan_out`` (40)
+     - M4
+     - in this order beside lane 0, y 198.876 to 2.268
 
-Latency
--------
+The lane (75.600 x 197.100 um) has its pins on M5 only. They matter to the chip only through the lane's own views.
 
-The latency from a FIFO macro read to the DAC pin is 14 lane cycles in every lane and at both rates. Time transfer calibrates it once. The phase-dependent resampling delay of 0 to 3 cycles that follows it can be read from the NCO phase.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports (width)
+     - Order
+   * - north
+     - ``scan_in`` (8), ``rd_data`` (256), ``ph_mu`` (224), ``scan_out`` (8)
+     - eight groups west to east, group i holding ``scan_in[i]``, then the eight ``rd_data`` bits and seven ``ph_mu`` bits of each of columns 4i to 4i+3, then ``scan_out[i]``
+   * - north
+     - ``rst_lane_n``, ``rd_valid``, ``ph_adv`` (6), ``ph_realign``, ``scan_en``
+     - in this order after column 15, at the middle of the edge
+   * - south
+     - ``dac_data`` (256), ``clk_lane``
+     - ``dac_data[0]`` to ``dac_data[127]``, ``clk_lane`` at the centre, then ``dac_data[128]`` to ``dac_data[255]``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency (period)
+     - Supplied by
+     - Use
+   * - ``clk_dac_a``
+     - 1.35 GHz (740.74 ps)
+     - DAC PLL
+     - lane clock at full rate
+   * - ``clk_dac_b``
+     - 1.08 GHz (925.92 ps)
+     - DAC PLL
+     - lane clock at reduced rate
+   * - ``clk_host``
+     - 1.40 GHz (714.28 ps)
+     - transmit DSP, with the host stream
+     - host ingress and FIFO write side
+   * - ``clk_rx``
+     - 1.25 GHz (800.00 ps)
+     - receiver, with ``rx_phase``
+     - receive phase capture
+   * - ``clk_ahb``
+     - 500 MHz (2000.00 ps)
+     - AHB-Lite bus
+     - register slave
+   * - ``scan_clk``
+     - 200 MHz (5000.00 ps)
+     - tester
+     - every scan flop, in shift only
+
+All clocks are asynchronous to each other, and no phase relation between the two DAC clocks is assumed. Every crossing is bounded at one period of the faster clock and made safe by a synchronizer or a qualified handshake (the specification, section Crossings). The constraints take every clock with a 50% duty cycle, 3% of the period as setup uncertainty and 8 ps as hold uncertainty. ``scan_clk`` may be stopped outside shift.
+
+Both DAC clocks must run whenever ``rst_dac_n`` is released, whichever rate is selected. The glitch-free mux synchronizes its select into both of them and starts the new side only once the old side has been seen off. A switch towards a stopped clock leaves the lane clock stopped, and every AHB access to a lane register then stalls the bus with ``ahb_hreadyout`` low (from the RTL, not simulated).
+
+The lane clock is one tree from the mux to every lane-clock sink in the top, the FIFO macros and all four lanes. Measured flat over its 54,978 sinks, and over the 1,166 sinks of ``clk_host`` (flat timing of top_31):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Insertion from the DAC pin (ps)
+     - Lane clock skew (ps)
+     - ``clk_host`` skew (ps)
+   * - full
+     - SS
+     - 532.4
+     - 50.8
+     - 17.2
+   * - full
+     - FF
+     - 353.0
+     - 57.6
+     - 9.8
+   * - reduced
+     - SS
+     - 544.3
+     - 50.8
+     - 17.2
+   * - reduced
+     - FF
+     - 356.1
+     - 57.6
+     - 9.8
+   * - limit (specification, section Clock trees)
+     -
+     - 650
+     - 120
+     - 60
+
+In the full mode at SS the lanes' own sinks, the DAC output registers among them, are reached 481.6 to 491.6 ps after the ``clk_dac_a`` pin, the top's registers 482.4 to 532.4 ps and the FIFO macros 486.3 to 526.1 ps after it.
+
+Rate switch
+-----------
+
+Software selects the rate with bit 0 (``rate``) of the CTRL register at offset 0x04. A 0 runs the lanes on ``clk_dac_a`` at full rate and a 1 on ``clk_dac_b`` at reduced rate. CTRL is in the lane domain and resets to full rate. The write should keep ``loop_en`` as it stands. The nominal step and gains of the new rate (STEP_REDUCED, GAIN_P_REDUCED and GAIN_I_REDUCED, or the full-rate set) are used from the next apply strobe, and the loop's error and integrator are kept, so both rates' registers should be programmed before the first switch. The interface document, section Where requests meet, gives how a switch meets other requests.
+
+The mux closes the active side's clock gate within a few edges of that clock, and opens the other side only after its own synchronizer has seen the first side closed. The lane clock, and with it every DAC port, therefore sees one long low phase, during which no samples are launched. Samples then resume at the new rate, aligned, without a block of zero outputs. The specification's bound is that no phase at the mux output is shorter than 370 ps, which is half a ``clk_dac_a`` period rounded down (section Clock trees).
+
+Rate-switch netlist simulation of top_31, 20 switches at each corner, with ideal clocks of 50% duty cycle at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - shortest high and low phase at the mux output
+     - 371 and 371 ps
+     - 371 and 371 ps
+   * - low phase at the mux output during each hand-over
+     - 1,175 to 2,416 ps
+     - 1,192 to 2,425 ps
+   * - lane cycles from the CTRL write to aligned output
+     - 0 at every switch
+     - 0 at every switch
+   * - delay from the ``clk_dac_a`` and ``clk_dac_b`` pins to the mux output
+     - 40 and 51 ps
+     - 22 and 26 ps
+   * - shortest high and low phase at each lane's ``clk_lane`` pin
+     - 388 and 354 ps
+     - 377 and 365 ps
+   * - DAC port samples settled before and held after each rising ``clk_lane`` edge of ``u_lane0``
+     - 377 and 259 ps
+     - 521 and 158 ps
+
+The simulation reports phases in whole picoseconds. From the same delays summed at full precision, the steady ``clk_dac_a`` phases at the mux output are 370.05 ps high and 370.69 ps low at SS (370.25 and 370.49 ps at FF). That meets the 370 ps bound but is up to 0.32 ps short of half a period (370.37 ps), and any duty-cycle error of the PLL's clocks adds to it directly. The ``clk_lane`` pins see their short low phase in steady operation too, because the trunk from the mux to the lanes passes a falling edge about 17 ps later than a rising one at SS (6 ps at FF).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Synchronized into
+   * - ``rst_dac_n``
+     - lane clock, and the partitions as ``rst_lane_n`` two lane cycles later
+     - lane clock, ``clk_host`` (a plain two-flop synchronizer), ``clk_rx`` and ``clk_ahb``
+   * - ``rst_host_n``
+     - ``clk_host``
+     - ``clk_host``, lane clock and ``clk_ahb``
+   * - ``rst_rx_n``
+     - ``clk_rx``
+     - ``clk_rx``, lane clock and ``clk_ahb``
+   * - ``rst_ahb_n``
+     - ``clk_ahb``
+     - ``clk_ahb``, and the lane, ``clk_host`` and ``clk_rx`` ends of the register handshakes
+
+Every reset is active low, asserted asynchronously and released through a two-flop synchronizer in each domain that it reaches. All other flops reset synchronously, so the clocks must run while a reset is asserted, and a pulse must last at least four cycles of the slowest clock that it reaches (8 ns covers every domain). What each reset does alone is given in the specification, section Resets. The transmit DSP must share ``rst_host_n``, because ``host_ready`` is forced low by that reset without waiting for a ``clk_host`` edge. While ``scan_mode`` is high the reset ports bypass their synchronizers.
+
+The specification sets no order of release. Each domain leaves reset on its own, and a register of a domain answers ERROR until that domain's release is seen in ``clk_ahb``. Bring-up releases all four together:
+
+#. Release all four resets with every functional clock running. The lane clock starts at full rate, the loop is open and the lanes output zero.
+#. Program STEP_FULL, STEP_REDUCED, the gains of both rates (the specification, section Gains) and BO_DEPTH, and select the rate in CTRL.
+#. Start the host stream. Once the FIFO holds BO_DEPTH words a build-out runs, STATUS.running is set and aligned output starts.
+#. Set CTRL.loop_en. STATUS.lock follows once the error stays within LOCK_THRESH for LOCK_COUNT updates.
+
+``rst_dac_n`` also clears the mux's select flops asynchronously, which returns the lane clock to ``clk_dac_a`` at once. Asserted at the reduced rate, it can therefore cut one low phase of the lane clock short while the lane domain enters reset. This follows from the RTL and no simulation covers it.
+
+Port budgets
+------------
+
+Each port's budget counts from the mean clock arrival at the registers of its domain, which the constraints take as a reference pin inside the block (Timing budgets, section Top level). Every minimum delay is 0. In every mode each input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and each output carries 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Full
+     - Reduced
+     - Shift
+   * - ``host_data``, ``host_valid`` (input), ``host_ready`` (output)
+     - ``clk_host``, 320 ps
+     - ``clk_host``, 320 ps
+     - ``shift_host``, 2000 ps
+   * - ``rx_phase``, ``rx_ref_switch`` (input)
+     - ``clk_rx``, 400 ps
+     - ``clk_rx``, 400 ps
+     - ``shift_rx``, 2000 ps
+   * - ``ahb_*`` inputs and outputs
+     - ``clk_ahb``, 1100 ps
+     - ``clk_ahb``, 1100 ps
+     - ``shift_ahb``, 2000 ps
+   * - ``dac_*`` (output)
+     - ``clk_dac_a``, 300 ps
+     - ``clk_dac_b``, 370 ps
+     - ``shift_lane``, 2000 ps
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain, 20 ps
+     - clock of the chain, 20 ps
+     - shift clock of the chain, 2000 ps
+   * - ``scan_mode``, ``scan_en``
+     - held at 0
+     - held at 0
+     - held at 1
+   * - ``rst_*_n``
+     - 714.28 ps from the port, no hold check
+     - 714.28 ps from the port, no hold check
+     - 740.74 ps, or 5000 ps to flops on a shift clock, no hold check
+
+The scan ports carry nothing in the functional modes, where their 20 ps only keeps every port constrained. The lane's own budgets, for timing the lane's views, are given in Timing budgets, section Lane partition.
+
+Test
+----
+
+Every flop is a scan flop except the glitch-free mux's own flops and the reset synchronizers with asynchronous assertion. Each chain holds the flops of one clock domain, so no chain needs a lockup latch. Chain lengths are those of the scan flush simulations of top_31 and lane_13, which shifted through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Domain
+     - Length (flops)
+   * - top chain 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_host``
+     - 1,144
+   * - top chain 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_rx``
+     - 113
+   * - top chains 2 to 6
+     - ``scan_in[6:2]``, ``scan_out[6:2]``
+     - lane clock
+     - 1,116, 1,116, 1,117, 1,116 and 1,117
+   * - top chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_ahb``
+     - 110
+   * - chain i of lane L (32)
+     - ``scan_in[8+8L+i]``, ``scan_out[8+8L+i]`` at the top, ``scan_in[i]``, ``scan_out[i]`` at the lane
+     - lane clock
+     - 1,542 (chain 0) and 1,543 (chains 1 to 7)
+
+Top chains 1, 4 and 6 and chains 1 to 7 of every lane invert between ``scan_in`` and ``scan_out``. The longest chain takes 1,543 shift cycles to load.
+
+The three modes are held by case analysis on one layout. ``scan_mode`` high selects ``scan_clk`` at the test mux at the root of every domain and takes the reset ports past their synchronizers. ``scan_en`` high makes every scan flop load SI and opens every clock gate. The lane has no ``scan_mode``, because its clock arrives through the top's test mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Lane clock mux
+     - Clocks defined
+   * - full
+     - 0
+     - 0
+     - pin B of ``u_clocks/u_lane_mux/u_nand`` held at 1, so ``clk_dac_a`` alone passes
+     - ``clk_dac_a``, ``clk_dac_b``, ``clk_host``, ``clk_rx``, ``clk_ahb``
+   * - reduced
+     - 0
+     - 0
+     - pin A held at 1, so ``clk_dac_b`` alone passes
+     - as in full
+   * - shift
+     - 1
+     - 1
+     - not held
+     - ``scan_clk``, one generated clock at each test mux output (``shift_lane``, ``shift_host``, ``shift_rx``, ``shift_ahb``), ``clk_dac_a`` and ``clk_dac_b``
+
+``scan_clk`` reaches each domain through that domain's own test mux and tree, and the insertions differ by up to about 1 ns, so the shift constraints time every port from its own domain's shift clock. The mux's select flops stay on the DAC clocks in shift, which is why the shift mode defines them too. Shift hold is met by 15.36 ps at SS and 8.99 ps at FF (flat timing of top_31). Capture with ``scan_mode`` high and ``scan_en`` low is not one of the timed modes.
 
 Power
 -----
 
-The estimate is about 250 mW at full rate: about 40 mW for each lane, mostly clock, the FIFO macros' own Liberty power plus 4 mW for each macro, and about 20 mW of other top logic. Supplies are fed on M9 at bump sites every 50 um in each direction, each over a 16 um pad footprint, and none in the keep-out. The static drop is budgeted as 1% inside a partition and 2% in the top.
+The sign-off command computes power in the first mode only, the full mode, at its typical corner, over the bench's workload run (5,962.6 ns of simulated time). Its activity comes from a run without cell delays, so glitch power is left out. The top's figure counts each lane with the power of the lane's own run and each FIFO macro with its Liberty power plus a stated 4 mW. The macro has a typical-only view, so the top's figure and everything that rests on it are estimates.
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-``make lef lib netlist spef sdc gds`` writes the hand-off views into ``build/handoff/``. The Liberty views of the lane are written one corner per session, from constraints without the port driving cells.
+   * - Part
+     - Full rate, TT (mW)
+     - Run
+   * - one lane (clock 8.3, registers 38.0, combinational logic 29.8)
+     - 76.2
+     - lane_13
+   * - four lanes
+     - 304.8
+     - lane_13, counted in top_31
+   * - FIFO macros, Liberty power (about 7.56 each)
+     - 121.0 (estimate)
+     - top_31
+   * - FIFO macros, stated power (4.0 each)
+     - 64.0 (estimate)
+     - top_31
+   * - top logic (clock 4.4, registers 8.3, combinational logic 17.0)
+     - 29.7
+     - top_31
+   * - total
+     - 519.4 (estimate)
+     - top_31
+
+No power was computed for the reduced or the shift mode. As an estimate only, and not a run, scaling the lanes' dynamic power by 1.08/1.35 gives 61.0 mW a lane and about 458.5 mW in all at reduced rate, with the top logic and the FIFO macros kept at their full-rate figures.
+
+Supplies and IR drop
+--------------------
+
+The top is fed from bumps on its M9 straps, on a grid of 50 um in both directions. VDD sites stand at x = 20 + 50i um and VSS sites half a pitch east, at x = 45 + 50i um, in rows at y = 25 + 50j um, each over a 16 um square pad footprint. Sites that would touch the keep-out are left out, which leaves 33 sites of each supply. Sign-off feeds each pad at both ends and the middle of every M9 strap it covers (297 points for VDD and 312 for VSS). The IR figures hold only for bumps at these sites.
+
+The specification shares the static drop out as 1% inside a lane and 2% in the top. Sign-off, static, with ideal supplies at the feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - lane, fed at its M6 supply pins
+     - 1%
+     - 0.68% (4.74 mV)
+     - 0.49% (3.45 mV)
+     - lane_13
+   * - top, fed at the bumps
+     - 2%
+     - 1.76% (12.3 mV, at ``u_bank0.u_ram2.u_macro``), estimate
+     - 1.73% (12.1 mV), estimate
+     - top_31
+
+Both figures are for the full mode's power.
+
+Keep-out
+--------
+
+The keep-out is the south-east corner of the block, x 325.296 to 371.844 um and y 0 to 82.890 um (46.548 x 82.890 um, one eighth of the die width by one third of its height). It holds no cell, pin, wire or supply shape of the block, and the abstract obstructs it on every layer from M1 to M9. The block's outline still covers it, so the chip's tools must allow what stands there to overlap the block.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply
+     - Pins
+   * - lane
+     - M2 to M6, M1 for cell pins
+     - M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch), M6 straps (0.288 um, 5.4 um pitch)
+     - signals on M5, VDD and VSS on M6 over the straps' whole length
+   * - top
+     - M2 to M7, M1 for cell pins
+     - M1 and M2 rails, M5 straps (0.12 um, 2.7 um pitch), M6 straps (0.288 um, 5.4 um pitch), M7 straps (0.544 um, 5.4 um pitch), M8 (horizontal) and M9 (vertical) straps of 1.6 um at a 5.2 um pitch, and the FIFO macros' own M5 and M6 grid
+     - signals on M4 and M5, VDD and VSS on M1 to M3 and M5 to M9
+
+M8 and M9 carry power only. The top reaches the lanes' M6 supply pins from M7. In top_31 the routed wire runs 60.5, 94.5, 91.3, 53.2, 79.0 and 12.3 mm on M2 to M7, and in lane_13 59.6, 116.4, 68.0, 104.2 and 13.0 mm on M2 to M6.
+
+No layer is free over the block. As measured on the abstract of top_31, its obstructions cover 92 to 98% of the block's area on M1, M2, M8 and M9, and 84%, 79%, 79%, 52% and 31% on M3 to M7 where the block's own wires and straps run, with hardly a track crossing the block clear on any layer. The chip should route no signal over the block. A route through the abstract's gaps on M6 or M7 would run beside the block's own nets, and no coupling to them has been analysed.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every file below into ``build/handoff``. LEVEL stands for each of ``txrs_lane`` and ``txrs_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Target
+     - Contents
+   * - ``txrs_top/txrs_top.odb``, ``txrs_lane/txrs_lane.odb``
+     - ``make odb``
+     - routed databases
+   * - ``txrs_top/txrs_top.gds``
+     - ``make gds``
+     - layout with the four lanes merged. The FIFO macros are empty cells, because the kit ships no layout for ``fakeregfile_128x64``, only its LEF and a typical Liberty view, so the memory's layout must be merged at integration.
+   * - ``txrs_lane/txrs_lane.gds``
+     - ``make gds``
+     - layout of the lane
+   * - ``LEVEL/LEVEL.lef``
+     - ``make lef``
+     - abstracts. The lane's is the one that the top was built against. The top's is drawn exactly in a 1 um band along each edge that holds pins, on M3 to M6, with each pin and 0.1 um behind it left open, and from the merged shapes elsewhere, so that no signal pin lies under an obstruction.
+   * - ``LEVEL/LEVEL_MODE_CORNER.lib``
+     - ``make lib``
+     - timing models for each mode (``full``, ``reduced``, ``shift``) and corner (``ss``, ``tt``, ``ff``), each written in a session of its own from that mode's constraints without the port driving cells. Case analysis differs between the modes: the top's full-mode model has no ``clk_dac_b`` arcs, and only the shift models have the scan arcs.
+   * - ``LEVEL/LEVEL.v``
+     - ``make netlist``
+     - routed netlists
+   * - ``LEVEL/LEVEL_ss.spef``, ``LEVEL/LEVEL_tt.spef``, ``LEVEL/LEVEL_ff.spef``
+     - ``make spef``
+     - parasitics. The kit has one set of extraction rules, so the three files hold the same extraction.
+   * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
+     - ``make sdc``
+     - constraints of each mode, resolved at each corner on the extracted layout from the mode constraints that sign-off reads. Each port budget counts from the register pin nearest its domain's mean clock arrival, and that pin differs between corners, so each corner has its own file.
+   * - ``switch_test.rst``
+     - ``make switch-table``
+     - the 20-switch table of the rate-switch netlist simulation at SS and FF
+   * - ``clocks_full.txt``, ``clocks_reduced.txt``
+     - ``make clock-reports``
+     - flat clock reports of the routed top with its four lanes at SS and FF, broken down by lane, top registers and FIFO macros, with ``clk_host`` skew
+   * - ``readback.txt``
+     - ``make handoff-check``
+     - the read-back of every file: the databases timed in each mode at each corner from the hand-off SDC and SPEF, the netlists linked, each Liberty model's pins compared with the LEF, the LEF's pins checked free of obstructions, and each GDS opened. The target fails on a missing file, a warning, negative slack or a covered pin.
+
+Known limits
+------------
+
+Open items of the project's pending list:
+
+* The top's utilization is 32.6% of its placeable area (6,169 of 18,940 um2, top_31) against the specification's 62%. The die is set by the four lanes and the 3:2 outline (the specification, section Top utilization).
+* The last global route of the top left 1 track of overflow on one gcell edge, at bank 1's end of the routing channel and beside bank 2, which the detailed router cleared with 0 faults (top_31).
+* The bench's directed run ``bopending`` fails with seed 4 of seeds 1 to 10. While running, the RTL takes a pending build-out only once the fill after the carry's own read is at least BO_DEPTH + 1, one word more than the specification, section Phase build-out, gives, and the take came 37 carries later than the reference model allows. The RTL is frozen and was not changed.
+
+Views and checks:
+
+* The FIFO macro has a typical-only timing view and no layout. Its delays carry 10% derate each way at SS and FF, and every figure that rests on it (the top's power and IR drop, clock arrivals at its pins) is an estimate. Its layout must be merged at integration.
+* The kit has one set of extraction rules, so SS, TT and FF share one extraction. The sign-off command's own extraction gives the same wire capacitance at all three corners (68.59 pF in top_31, 60.66 pF in lane_13).
+* The kit has no antenna rules and no LVS deck. Sign-off traced the metal of the GDS to the cells' pins without extracting devices, and at the top the lanes were traced to their pins only. The DRC deck ran on 190 of the top's 950 windows and 36 of the lane's 160 (top_31, lane_13).
+
+Not run:
+
+* power and IR drop in the reduced and shift modes
+* timing of scan capture (``scan_mode`` high, ``scan_en`` low)
+* ``rst_dac_n`` asserted at the reduced rate, and a rate switch with one DAC clock stopped
+* the mux's phases with a DAC clock whose duty cycle is not 50%
+* any chip-level route to the top's pins on its hand-off LEF, or over the block. The LEF's cut layers are closed only between the band layers (V3 to V5), so a via of the chip beside one of the block's V2 or V6 cuts is not seen.

@@ -68,13 +68,13 @@ Top-level ports
      -
      - scan_clk
      - west
-     - shift mode only
+     - ``scan_in``: 2 ns input delay in shift; in the functional modes it carries nothing and has 20 ps on the clock of its chain. ``scan_en`` and ``scan_mode`` are held by case analysis
    * - ``scan_out[39:0]``
      - out
      -
      - scan_clk
      - west
-     - shift mode only
+     - 2 ns output delay in shift; in the functional modes it carries nothing and has 20 ps on the clock of its chain
    * - ``clk_dac_a``, ``clk_dac_b``, ``rst_dac_n``
      - in
      - 1 each

@@ -43,7 +43,7 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan ports in the functional modes carry nothing and are timed on the clock of their chain, with 0.1 ns
+# Scan ports in the functional modes carry nothing and are timed on the clock of their chain, with 20 ps
 # outside.
 [[timing.port]]
 name = "scan_in*"
