@@ -319,7 +319,7 @@ The three modes are held by case analysis on one layout. ``scan_mode`` high sele
 Power
 -----
 
-The sign-off command computes power in the first mode only, the full mode, at its typical corner, over the bench's workload run (5,962.6 ns of simulated time). Its activity comes from a run without cell delays, so glitch power is left out. The top's figure counts each lane with the power of the lane's own run and each FIFO macro with its Liberty power plus a stated 4 mW. The macro has a typical-only view, so the top's figure and everything that rests on it are estimates.
+The sign-off command computes power in the first mode only, the full mode, at its typical corner, over the bench's workload run (5,962.6 ns of simulated time). Its activity comes from a run without cell delays, so glitch power is left out. The top's figure counts each lane with the power of the lane's own run and each FIFO macro with its Liberty power plus the 4 mW that the requirements assume for IR drop (the specification, section Layers and power grid). The macro has a typical-only view, so the top's figure and everything that rests on it are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -292,7 +292,10 @@ Three attempts that the derivation says can raise the figure were judged at plac
 
 Each attempt takes room from the east-west traffic of the band. Over the macros only M6 runs horizontally, and the phase bus from the NCO in the middle gap to the outer lanes crosses banks 1 and 2 in the rows below the macros, the routing channel and M6 over the macros. The outline is therefore the one sized from the lane, with the band's 7 um of rows, and the top's utilization stays open in the project's pending list at 32.6%.
 
-The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power, in wide straps over the die outside the keep-out. Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top reaches the lanes from M8 through M7, and the macros' M4 supply pins through an M5 and M6 macro grid. The top's M5 straps are at half the M6 pitch, because the rows' 18 nm rails drop fast across the pin channels between the FIFO macros. Supplies are fed at bump sites every 50 um in each direction, each over its 16 um pad footprint on the M9 straps, none in the keep-out. Every bump row holds both supplies, VSS half a pitch east of VDD, so that the north band is as close to VSS as to VDD. The static drop is shared out as 1% inside a lane and 2% in the top.
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power, in wide straps over the die outside the keep-out. Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top reaches the lanes from M8 through M7, and the macros' M4 supply pins through an M5 and M6 macro grid. The top's M5 straps are at half the M6 pitch, because the rows' 18 nm rails drop fast across the pin channels between the FIFO macros. Supplies are fed at bump sites every 50 um in each direction, each over its 16 um pad footprint on the M9 straps, none in the keep-out. Every bump row holds both supplies, VSS half a pitch east of VDD, so that the north band is as close to VSS as to VDD. The static drop is shared out as 1% inside a lane and 2% in the top. The requirements take each FIFO macro at 4 mW for IR drop. Because the macro's typical-only Liberty view also carries power of its own (about 7.6 mW at full rate in the workload), the 4 mW is added to it rather than put in its place, which overstates the band's current.
 
 Clock trees
 -----------
