@@ -1,112 +1,155 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row is a case that failed on the plan as first written, with the fix that the specification now carries and the test or run that covers it. Severity is high where the case breaks a target or the function, and medium where it needs a rare event or corrupts state only in a corner.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time by reading the plan against the requirements. Each row is a case that failed on the plan as first written, with the fix that the specification now carries. The last table gives the test or run that covers each row and its result in release 1.0. Severity is high where the case breaks a target or the function, and medium where it needs a rare event or corrupts state only in a corner.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 40 8 46
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Covered by
    * - R1
      - Latency measured to the first use of a word ranges from 14 to 17 cycles with step and phase (step 0.5 at offset 0 gives 17), so it exceeds 16 and differs between rates.
      - high
      - Latency is counted to the launch of the outputs computed in the cycle whose window first holds the word, a fixed 14. The wait of 0 to 3 cycles in the window is resampling delay set by the NCO phase.
-     - bench run ``latency`` (every lane, both rates, steps 0.5, 0.75 and 0.999)
    * - R2
      - The 16.16 phase error wraps at plus or minus 32,768 samples, while pulling in 100 ppm at 1 Hz needs about 500,000 samples of error, so the loop slips cycles and the lock detector can assert falsely.
      - high
      - Each update adds the signed change of the wrapped difference to a 48-bit error, which the filter and the lock detector use.
-     - model test ``test_pull_in`` (plus and minus 100 ppm at 10 Hz, both rates) and ``make model-pullin`` (1 and 10 Hz, about 7 minutes, in CI); bench run ``loop``
    * - R3
      - A reset of one domain alone corrupts configuration: an AHB reset returns the rate to full mid-traffic, a clk_rx reset after an odd number of switches fakes a toggle, a lane reset at matching toggle parity loses an update, and no reset reaches clk_ahb, so ERROR cannot be answered.
      - high
      - Configuration lives in the domain that it controls and changes only by writes or that domain's reset. Both ends of each toggle handshake reset together. Every reset is synchronized into clk_ahb. A clk_rx reset freezes the loop and reloads the offset at the first snapshot after it.
-     - bench runs ``resets`` and ``rxfreeze``
    * - R4
      - A snapshot taken just before ``rx_ref_switch``, whose acknowledge resolves after the switch toggle, reloads the offset from the pre-switch phase, so the next update sees the whole jump as error.
      - medium
      - A switch count is captured in the same clk_rx register as ``rx_phase``, and the offset is reloaded from the first snapshot whose count changed.
-     - bench run ``buildout`` (switches placed 0, 1 and 2 clk_rx cycles from the expected capture, within one clk_rx cycle)
    * - R5
      - ``host_ready`` as a synchronous-reset register can still accept a word at the first clk_host edge after a reset asserts, while the write pointer clears.
      - medium
      - ``host_ready`` is forced low asynchronously by the host reset, and lowered through a synchronizer by the lane reset one edge before the write pointer clears (see S3).
-     - bench run ``resets`` (assertion on every transfer)
    * - R6
      - A shift mode with scan_clk alone leaves the glitch-free mux's flops unclocked, so every shift-mode timing run fails on unconstrained endpoints.
      - medium
      - The shift mode defines both DAC clocks too, and the limits give them the shift mode.
-     - sign-off check ``constrained`` in shift at both levels (the early run in CI passes it on the placed lane)
    * - R7
      - At about 3.4 W/mm2, one feed point per bump on a 50 um pitch gives about 5% drop, beyond the top's 2% share.
      - high
      - Each bump feeds over its 16 um pad footprint, M8 and M9 carry only power in wide dense straps, and no feed point lies in the keep-out.
-     - sign-off check ``ir`` at both levels (not yet run: needs the routed database)
    * - R8
      - Over the macros only M6 runs horizontally, while a cut through bank 2 must carry about 610 to 660 nets, so the band overflows.
      - high
      - A 6 um horizontal routing channel runs between the band and the lanes, the loop and lane-side registers sit beside the NCO, and the west end reaches the middle by narrow handshake buses.
-     - top global-route overflow and congestion map (not yet run: the top has not been routed)
    * - R9
      - With ``clk_lane`` on the lane's north edge the route to lane 0's output registers is about 660 um, and an LVT tree reaches about 662 ps at SS with derate, over the 650 ps limit.
      - medium
      - ``clk_lane`` is at the centre of each lane's south edge, the trunk runs along the strip below the lanes, and tree cells may be SLVT.
-     - own insertion and skew report in full and reduced from the routed database (not yet run)
    * - R10
      - M8 and M9 ran over the whole die, across the keep-out, where no routing is allowed.
      - high
      - The keep-out is blocked on every layer, the grid included.
-     - layout check ``keepout-*`` in CI (nothing placed in the keep-out, blockages on M1 to M9, no grid shape); the bump sites of the sign-off power configuration avoid it; sign-off ``ir`` not yet run
    * - R11
      - Carry copies beside the banks put about 110 um of wire into the single-cycle accumulator loop, leaving about 50 ps of slack at RVT.
      - medium
      - The copies sit beside the accumulator, and the wire to each bank is in the next cycle.
-     - placed timing of the accumulator and read-enable paths at SS (run top_07: met, after run top_04 had missed by 37 ps on the carry copies)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 40 8 46
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Covered by
    * - S1
      - With the loop open after a lane reset, every update still adds to the error. Closing it a second later at 10 Hz starts from about 1.9 million samples, the correction sits at the clamp for most of a second, and the integrator winds up and overshoots.
      - high
      - While the loop is open every snapshot is a reload and the integrator is held at zero. The integrator does not move further into the clamp.
-     - model test ``test_close_after_open``; bench run ``loopclose``
    * - S2
      - A snapshot requested before a commanded build-out and acknowledged after it reloads the offset from the old word count, and the next update sees a jump of thousands of samples.
      - high
      - A snapshot whose request came before a re-seat is discarded, and the next one reloads.
-     - model test ``test_snapshot_across_buildout``; bench runs ``buildout`` and ``bosnap``
    * - S3
      - ``host_ready`` gated combinationally by the asynchronous lane reset falls inside the transmit DSP's setup window, which is never reset in that case, so the DSP's state can be corrupted.
      - high
      - ``host_ready`` comes from a clk_host flop. The lane reset reaches it through a two-flop synchronizer, and the write pointer clears one edge after ``host_ready`` is low.
-     - bench run ``resets`` (edge assertion on ``host_ready``)
    * - S4
      - An AHB reset during a register write clears the request's address and data flops while the lane captures them, so a mixed value or the wrong register can be written.
      - medium
      - The handshake's address, data and direction flops have no reset.
-     - bench run ``ahb``
    * - S5
      - An access during the AHB slave's own reset is answered OKAY and lost, or its address phase completes during reset and is forgotten.
      - medium
      - ``ahb_hreadyout`` is low in reset, and a selected address phase is recorded in a flag that the reset does not clear and is answered with ERROR after release.
-     - bench run ``ahb``
 
 The readers found these parts sound: the 66-sample window covers every tap for offsets 0 to 31 and steps 0.5 to just under 1, the index rule is exact with seven-bit truncation across cycle boundaries and step updates, at most one word is consumed a cycle and the advance (16 to 32) fits six bits, the throughput is 128 samples a cycle, the port budgets leave margin, and the pin counts fit every edge.
+
+Coverage at release
+-------------------
+
+Release 1.0 is the run of ``make signoff``, ``make switch`` and ``make handoff`` from a clean checkout, with the sign-off runs lane_14 and top_32 (the run table gives its record). Bench runs named here are those of the top's sign-off bench, which the sign-off command runs on the RTL and on the synthesized netlist; model tests are those of ``make model-test`` and ``make model-pullin``, run on the release checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - ID
+     - Test or run
+     - Result at release
+   * - R1
+     - bench run ``latency`` (every lane, both rates, steps 0.5, 0.75 and 0.999) and the latency check of ``make signoff``
+     - passes: 14 lane cycles in every lane and at both rates
+   * - R2
+     - model test ``test_pull_in`` (plus and minus 100 ppm at 10 Hz, both rates), ``make model-pullin`` (1 and 10 Hz), bench run ``loop``
+     - all pass
+   * - R3
+     - bench runs ``resets`` and ``rxfreeze``
+     - both pass
+   * - R4
+     - bench run ``buildout`` (switches placed 0, 1 and 2 clk_rx cycles from the expected capture)
+     - passes
+   * - R5
+     - bench run ``resets`` (assertion on every transfer)
+     - passes
+   * - R6
+     - sign-off check ``constrained`` in shift at both levels
+     - passes in lane_14 and top_32
+   * - R7
+     - sign-off check ``ir`` at both levels, fed at the bump sites
+     - passes: 1.76% in the top (at most 2%) and 0.68% in the lane (at most 1%), top_32 and lane_14; the FIFO macros' share rests on their typical-only view and the specification's 4 mW each, so the top's figure is an estimate
+   * - R8
+     - the top's global-route overflow, and the sign-off routing check
+     - open: 1 track of overflow on one gcell edge beside bank 1 is left by the last global route, which the detailed router clears (0 violations, routing check passes in top_32); listed in the pending list as ``route.txrs_top.overflow``
+   * - R9
+     - flat clock reports of the routed top with its four lanes, full and reduced, at SS and FF (hand-off files ``clocks_full.txt`` and ``clocks_reduced.txt``)
+     - met: insertion 532.4 ps (full) and 544.3 ps (reduced) at SS against 650 ps, skew 50.8 ps at SS and 57.6 ps at FF against 120 ps
+   * - R10
+     - layout check of the keep-out (``make layout-check`` in CI and the routed check of ``make signoff``), and sign-off ``ir`` with no bump in the keep-out
+     - passes: nothing placed or routed in the keep-out, blockages on M1 to M9, no grid shape; ``ir`` passes
+   * - R11
+     - the top's setup at SS in every mode at sign-off
+     - met: worst setup +28.6 ps in top_32 (a path inside the NCO); the carry copies and read enables are not among the failing paths
+   * - S1
+     - model test ``test_close_after_open``, bench run ``loopclose``
+     - both pass
+   * - S2
+     - model test ``test_snapshot_across_buildout``, bench runs ``buildout`` and ``bosnap``
+     - all pass
+   * - S3
+     - bench run ``resets`` (edge assertion on ``host_ready``)
+     - passes
+   * - S4
+     - bench run ``ahb``
+     - passes
+   * - S5
+     - bench run ``ahb``
+     - passes

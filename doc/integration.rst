@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-Patchouli-TXRS is delivered to chip integration as one hardened block, ``txrs_top``, on ASAP7. The block is 371.844 x 248.130 um. It contains four placed copies of the hardened lane partition ``txrs_lane`` along its south edge (``u_lane0`` to ``u_lane3`` for the XI, XQ, YI and YQ lanes, west to east), the 16 FIFO macros ``fakeregfile_128x64`` in a band along its north edge, and the shared logic between them. The south-east corner is a keep-out for the DAC PLL. Both levels pass the sign-off command in the release runs lane_13 and top_31, and every figure below names the run that gave it.
+Patchouli-TXRS is delivered to chip integration as one hardened block, ``txrs_top``, on ASAP7. The block is 371.844 x 248.130 um. It contains four placed copies of the hardened lane partition ``txrs_lane`` along its south edge (``u_lane0`` to ``u_lane3`` for the XI, XQ, YI and YQ lanes, west to east), the 16 FIFO macros ``fakeregfile_128x64`` in a band along its north edge, and the shared logic between them. The south-east corner is a keep-out for the DAC PLL. These notes go with release 1.0, built from commit 8b1b1d9. Both levels pass the sign-off command in its runs lane_14 and top_32, but the design is not signed off, because the items under Known limits stay open. Every figure below names the run that gave it.
 
 The ports and registers are described in the interface document, and the register map in the specification, section Registers. These notes give what the chip needs around them.
 
 Pins
 ----
 
-Every signal pin is a rectangle at the die edge, as wide as the layer's default wire width (0.024 um) and 0.192 um deep. Pins on the north and south edges are vertical on M5, and pins on the west edge are horizontal on M4. The east edge has no pins. Bus bits are placed in ascending order, west to east on the north and south edges and north to south on the west edge. Positions are pin centres in um from the block's south-west corner, as the abstract of top_31 gives them.
+Every signal pin is a rectangle at the die edge, as wide as the layer's default wire width (0.024 um) and 0.192 um deep. Pins on the north and south edges are vertical on M5, and pins on the west edge are horizontal on M4. The east edge has no pins. Bus bits are placed in ascending order, west to east on the north and south edges and north to south on the west edge. Positions are pin centres in um from the block's south-west corner, as the abstract of top_32 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ All clocks are asynchronous to each other, and no phase relation between the two
 
 Both DAC clocks must run whenever ``rst_dac_n`` is released, whichever rate is selected. The glitch-free mux synchronizes its select into both of them and starts the new side only once the old side has been seen off. A switch towards a stopped clock leaves the lane clock stopped, and every AHB access to a lane register then stalls the bus with ``ahb_hreadyout`` low (from the RTL, not simulated).
 
-The lane clock is one tree from the mux to every lane-clock sink in the top, the FIFO macros and all four lanes. Measured flat over its 54,978 sinks, and over the 1,166 sinks of ``clk_host`` (flat timing of top_31):
+The lane clock is one tree from the mux to every lane-clock sink in the top, the FIFO macros and all four lanes. Measured flat over its 54,978 sinks, and over the 1,166 sinks of ``clk_host`` (flat timing of top_32):
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ Software selects the rate with bit 0 (``rate``) of the CTRL register at offset 0
 
 The mux closes the active side's clock gate within a few edges of that clock, and opens the other side only after its own synchronizer has seen the first side closed. The lane clock, and with it every DAC port, therefore sees one long low phase, during which no samples are launched. Samples then resume at the new rate, aligned, without a block of zero outputs. The specification's bound is that no phase at the mux output is shorter than 370 ps, which is half a ``clk_dac_a`` period rounded down (section Clock trees).
 
-Rate-switch netlist simulation of top_31, 20 switches at each corner, with ideal clocks of 50% duty cycle at the pins:
+Rate-switch netlist simulation of top_32, 20 switches at each corner, with ideal clocks of 50% duty cycle at the pins:
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ The scan ports carry nothing in the functional modes, where their 20 ps only kee
 Test
 ----
 
-Every flop is a scan flop except the glitch-free mux's own flops and the reset synchronizers with asynchronous assertion. Each chain holds the flops of one clock domain, so no chain needs a lockup latch. Chain lengths are those of the scan flush simulations of top_31 and lane_13, which shifted through every chain.
+Every flop is a scan flop except the glitch-free mux's own flops and the reset synchronizers with asynchronous assertion. Each chain holds the flops of one clock domain, so no chain needs a lockup latch. Chain lengths are those of the scan flush simulations of top_32 and lane_14, which shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The three modes are held by case analysis on one layout. ``scan_mode`` high sele
      - not held
      - ``scan_clk``, one generated clock at each test mux output (``shift_lane``, ``shift_host``, ``shift_rx``, ``shift_ahb``), ``clk_dac_a`` and ``clk_dac_b``
 
-``scan_clk`` reaches each domain through that domain's own test mux and tree, and the insertions differ by up to about 1 ns, so the shift constraints time every port from its own domain's shift clock. The mux's select flops stay on the DAC clocks in shift, which is why the shift mode defines them too. Shift hold is met by 15.36 ps at SS and 8.99 ps at FF (flat timing of top_31). Capture with ``scan_mode`` high and ``scan_en`` low is not one of the timed modes.
+``scan_clk`` reaches each domain through that domain's own test mux and tree, and the insertions differ by up to about 1 ns, so the shift constraints time every port from its own domain's shift clock. The mux's select flops stay on the DAC clocks in shift, which is why the shift mode defines them too. Shift hold is met by 15.36 ps at SS and 8.99 ps at FF (flat timing of top_32). Capture with ``scan_mode`` high and ``scan_en`` low is not one of the timed modes.
 
 Power
 -----
@@ -329,22 +329,22 @@ The sign-off command computes power in the first mode only, the full mode, at it
      - Run
    * - one lane (clock 8.3, registers 38.0, combinational logic 29.8)
      - 76.2
-     - lane_13
+     - lane_14
    * - four lanes
      - 304.8
-     - lane_13, counted in top_31
+     - lane_14, counted in top_32
    * - FIFO macros, Liberty power (about 7.56 each)
      - 121.0 (estimate)
-     - top_31
+     - top_32
    * - FIFO macros, stated power (4.0 each)
      - 64.0 (estimate)
-     - top_31
+     - top_32
    * - top logic (clock 4.4, registers 8.3, combinational logic 17.0)
      - 29.7
-     - top_31
+     - top_32
    * - total
      - 519.4 (estimate)
-     - top_31
+     - top_32
 
 No power was computed for the reduced or the shift mode. As an estimate only, and not a run, scaling the lanes' dynamic power by 1.08/1.35 gives 61.0 mW a lane and about 458.5 mW in all at reduced rate, with the top logic and the FIFO macros kept at their full-rate figures.
 
@@ -367,12 +367,12 @@ The specification shares the static drop out as 1% inside a lane and 2% in the t
      - 1%
      - 0.68% (4.74 mV)
      - 0.49% (3.45 mV)
-     - lane_13
+     - lane_14
    * - top, fed at the bumps
      - 2%
      - 1.76% (12.3 mV, at ``u_bank0.u_ram2.u_macro``), estimate
      - 1.73% (12.1 mV), estimate
-     - top_31
+     - top_32
 
 Both figures are for the full mode's power.
 
@@ -400,9 +400,9 @@ Layers
      - M1 and M2 rails, M5 straps (0.12 um, 2.7 um pitch), M6 straps (0.288 um, 5.4 um pitch), M7 straps (0.544 um, 5.4 um pitch), M8 (horizontal) and M9 (vertical) straps of 1.6 um at a 5.2 um pitch, and the FIFO macros' own M5 and M6 grid
      - signals on M4 and M5, VDD and VSS on M1 to M3 and M5 to M9
 
-M8 and M9 carry power only. The top reaches the lanes' M6 supply pins from M7. In top_31 the routed wire runs 60.5, 94.5, 91.3, 53.2, 79.0 and 12.3 mm on M2 to M7, and in lane_13 59.6, 116.4, 68.0, 104.2 and 13.0 mm on M2 to M6.
+M8 and M9 carry power only. The top reaches the lanes' M6 supply pins from M7. In top_32 the routed wire runs 60.5, 94.5, 91.3, 53.2, 79.0 and 12.3 mm on M2 to M7, and in lane_14 59.6, 116.4, 68.0, 104.2 and 13.0 mm on M2 to M6.
 
-No layer is free over the block. As measured on the abstract of top_31, its obstructions cover 92 to 98% of the block's area on M1, M2, M8 and M9, and 84%, 79%, 79%, 52% and 31% on M3 to M7 where the block's own wires and straps run, with hardly a track crossing the block clear on any layer. The chip should route no signal over the block. A route through the abstract's gaps on M6 or M7 would run beside the block's own nets, and no coupling to them has been analysed.
+No layer is free over the block. As measured on the abstract of top_32, its obstructions cover 92 to 98% of the block's area on M1, M2, M8 and M9, and 84%, 79%, 79%, 52% and 31% on M3 to M7 where the block's own wires and straps run, with hardly a track crossing the block clear on any layer. The chip should route no signal over the block. A route through the abstract's gaps on M6 or M7 would run beside the block's own nets, and no coupling to them has been analysed.
 
 Hand-off files
 --------------
@@ -454,15 +454,15 @@ Known limits
 
 Open items of the project's pending list:
 
-* The top's utilization is 32.6% of its placeable area (6,169 of 18,940 um2, top_31) against the specification's 62%. The die is set by the four lanes and the 3:2 outline (the specification, section Top utilization).
-* The last global route of the top left 1 track of overflow on one gcell edge, at bank 1's end of the routing channel and beside bank 2, which the detailed router cleared with 0 faults (top_31).
+* The top's utilization is 32.6% of its placeable area (6,169 of 18,940 um2, top_32) against the specification's 62%. The die is set by the four lanes and the 3:2 outline (the specification, section Top utilization).
+* The last global route of the top left 1 track of overflow on one gcell edge, at bank 1's end of the routing channel and beside bank 2, which the detailed router cleared with 0 faults (top_32).
 * The bench's directed run ``bopending`` fails with seed 4 of seeds 1 to 10. While running, the RTL takes a pending build-out only once the fill after the carry's own read is at least BO_DEPTH + 1, one word more than the specification, section Phase build-out, gives, and the take came 37 carries later than the reference model allows. The RTL is frozen and was not changed.
 
 Views and checks:
 
 * The FIFO macro has a typical-only timing view and no layout. Its delays carry 10% derate each way at SS and FF, and every figure that rests on it (the top's power and IR drop, clock arrivals at its pins) is an estimate. Its layout must be merged at integration.
-* The kit has one set of extraction rules, so SS, TT and FF share one extraction. The sign-off command's own extraction gives the same wire capacitance at all three corners (68.59 pF in top_31, 60.66 pF in lane_13).
-* The kit has no antenna rules and no LVS deck. Sign-off traced the metal of the GDS to the cells' pins without extracting devices, and at the top the lanes were traced to their pins only. The DRC deck ran on 190 of the top's 950 windows and 36 of the lane's 160 (top_31, lane_13).
+* The kit has one set of extraction rules, so SS, TT and FF share one extraction. The sign-off command's own extraction gives the same wire capacitance at all three corners (68.59 pF in top_32, 60.66 pF in lane_14).
+* The kit has no antenna rules and no LVS deck. Sign-off traced the metal of the GDS to the cells' pins without extracting devices, and at the top the lanes were traced to their pins only. The DRC deck ran on 190 of the top's 950 windows and 36 of the lane's 160 (top_32, lane_14).
 
 Not run:
 

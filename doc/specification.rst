@@ -385,14 +385,14 @@ The error E is in units of 2^-16 input samples. The filter works in units of 2^-
 * With L = 2^83, the integrator becomes I + J, except that it is kept unchanged when P + I + J > L and J > 0, or when P + I + J < -L and J < 0.
 * The correction Q = clamp((P + I) >>> 64, -2^19, 2^19), in units of 2^-32 of the nominal step. 2^19 of these is 2^-13, or 122 ppm.
 
-I is 88 bits, saturating. P can reach about 2^103, and the RTL holds it saturated to 89 bits. That gives the same anti-windup decisions and the same Q, because |I| < 2^87 and |J| < 2^87. The step target is S_eff = clamp(S_nom + ((S_nom * Q) >>> 32), 2^31, 2^32 - 1), where S_nom is the nominal step of the active rate. While the loop is open, Q is zero and the target is S_nom. A rate switch selects the other nominal step and gains and keeps E and I, because both are in relative units.
+I is 88 bits, saturating. P can reach about 2^103, and the RTL holds it saturated to 89 bits. That gives the same anti-windup decisions and the same Q, because ``|I| < 2^87`` and ``|J| < 2^87``. The step target is S_eff = clamp(S_nom + ((S_nom * Q) >>> 32), 2^31, 2^32 - 1), where S_nom is the nominal step of the active rate. While the loop is open, Q is zero and the target is S_nom. A rate switch selects the other nominal step and gains and keeps E and I, because both are in relative units.
 
 The step target is computed after each update from Q and the nominal step, and again in interval cycle 640 from the last Q and the nominal step then in force, so a rate switch or a new nominal step reaches the NCO within an interval. The NCO applies the target at the strobe in interval cycle 768. The update itself ends about 40 cycles into the interval, because the snapshot handshake takes fewer than 12 lane cycles and the filter about 30. While the lane is frozen by a clk_rx reset the target is not recomputed. A snapshot is discarded when a build-out or a clk_rx reset falls in any cycle from its request to its arrival, inclusive. The interval counter is 0 in the first lane cycle in which the lane reset is released, and the request is made in that cycle. Q is computed from the integrator after its update.
 
 Lock
 ~~~~
 
-A run count of updates is cleared by a reload, by an update with the loop open and by an update with |E| > LOCK_THRESH, and otherwise rises by one, saturating at LOCK_COUNT. STATUS.lock is set after an update that is not a reload, with the loop closed and the run count at LOCK_COUNT, and cleared after any other update.
+A run count of updates is cleared by a reload, by an update with the loop open and by an update with ``|E|`` > LOCK_THRESH, and otherwise rises by one, saturating at LOCK_COUNT. STATUS.lock is set after an update that is not a reload, with the loop closed and the run count at LOCK_COUNT, and cleared after any other update.
 
 Gains
 ~~~~~

@@ -466,3 +466,23 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - 21,430 cells after synthesis, 32.6% of the placeable area routed
      - release.rst
+   * - lane_14
+     - txrs_lane
+     - whole sign-off and release run of release 1.0 (SIGNOFF PASS both)
+     - +15.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 55,597 cells after synthesis, 70.12% routed
+     - release_1_0.rst
+   * - top_32
+     - txrs_top
+     - whole sign-off and release run of release 1.0, hand-off views read back
+     - +28.6
+     - 0
+     - +2.2
+     - 1 track
+     - 0
+     - 21,430 cells after synthesis, 32.6% of the placeable area routed
+     - release_1_0.rst
