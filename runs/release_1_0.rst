@@ -89,6 +89,19 @@ The hand-off read-back timed each database in every mode at every corner from th
 hold +3.00 ps (top, full and reduced at FF) and +8.99 ps (lane, FF), worst setup +16.64 ps (top, full at SS) and
 +11.55 ps (lane, full at SS); no signal pin of either LEF lies under an obstruction of its own layer.
 
+.. code-block:: text
+
+   PASS txrs_top/txrs_top.lef: macro txrs_top, 371.844 x 248.130 um, 2257 signal pins, read in 9 sessions, none under an obstruction of its own layer
+   PASS txrs_top/txrs_top.gds: top cell txrs_top, 371.844 x 248.130 um, 4 copies of txrs_lane merged, 16 of fakeregfile_128x64 as an empty cell (the kit has no layout for it)
+   PASS txrs_top/txrs_top_full_ff.sdc: 5 clocks, timed on the database with txrs_top_ff.spef: worst setup +178.73 ps, hold +3.00 ps
+   PASS txrs_top/txrs_top_shift_ff.sdc: 7 clocks, timed on the database with txrs_top_ff.spef: worst setup +508.89 ps, hold +10.02 ps
+   PASS txrs_top/txrs_top.odb: block txrs_top, 120481 instances, 49741 nets, read in 9 sessions
+   HANDOFF PASS: 0 failures
+
+Before the hand-off SDC was resolved at each corner, the shift-mode file resolved at SS read back with hold
+-10.9 ps at FF on the DAC outputs (reference pin ``u_bank1.u_ram2.u_macro/rclk``), and the top's grown abstract
+covered 2,255 of its 2,257 signal pins; both were fixed ahead of this release (commit 59db935).
+
 Not run or open
 ---------------
 
