@@ -111,6 +111,15 @@ Each lane has a bank of four ``fakeregfile_128x64`` macros, behind the wrapper `
 
 The read enable of each bank comes from its own copy of the NCO carry register, ANDed with that bank's own copy of a registered "fill is not zero" bit. Each bank keeps its own copy of the read address. A read happens in the cycle after a carry. The bank read register captures the macro output one cycle after the read, or zero on an underflow.
 
+Read pipeline and pointer crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane side decides each cycle what the next carry does, from two registered bits that the control and each bank keep alike: "readable" (the next carry reads) and "take armed" (the next carry takes a build-out). Both are computed from the fill after this cycle's own read: the synchronized write pointer of the last cycle minus the read pointer after this cycle's carry. A carry with "readable" set reads the word at the read pointer and steps the pointer by one. A carry with "take armed" set re-seats the pointer instead of stepping it, to the synchronized write pointer of the cycle before the carry minus BO_DEPTH, and the next carry reads at that address with the realign marker. The take carry itself reads the word at the old pointer when the lane side is running, which goes to the lanes as the last word before the re-seat, and reads nothing when the lane side is not running.
+
+The re-seat never moves the read pointer back past a word that it has passed. The take was armed from a fill of at least BO_DEPTH after the last read, and the re-seat address comes from that write pointer or a later one, so it is at or after the word that the take carry reads. Where it equals that word (the fill was exactly BO_DEPTH and no word arrived in between), that word is read twice: by the take carry, and again as the first word after the re-seat. A re-seat moves the pointer forward by the fill minus BO_DEPTH words, which may be several.
+
+The read pointer that clk_host sees is a copy in the lane domain that steps one word a cycle towards the read pointer, only forward, and is Gray-coded for the synchronizer. Because the read pointer never moves back, the copy is never ahead of it; the read pointer never passes the lane's copy of the write pointer, which never passes the write pointer itself. So the copy changes by one Gray code a cycle at most, never passes the write pointer, and after a forward re-seat frees the skipped words one a cycle. A word that the take carry reads and the re-seat lands on is still ahead of the copy, so the host does not overwrite it before its second read.
+
 NCO
 ---
 
@@ -404,7 +413,7 @@ The damping factor is 4.57 in every row, which keeps the peaking under 0.1 dB. T
 Phase build-out
 ---------------
 
-A build-out is requested by writing CTRL.buildout, by a reference switch event, or automatically while the lane side is not running. It is taken at the first NCO carry at which the lane-side fill is at least BO_DEPTH. Then
+A build-out is requested by writing CTRL.buildout, by a reference switch event, or automatically while the lane side is not running. It is taken at the first NCO carry at which the lane-side fill is at least BO_DEPTH, whether the lane side is running or not. The fill that decides is the one the read pipeline counts (section Read pipeline and pointer crossing): the take carry finds at least BO_DEPTH unread words at the read pointer, including the word that it reads itself while running. Then
 
 * the read pointer is re-seated to the synchronized write pointer minus BO_DEPTH,
 * the NCO clears its word count, and keeps its accumulator and step, so the output instants stay on the same grid and the output has no phase step,
@@ -594,7 +603,7 @@ Every bound on a crossing is one period of the faster clock at most, given by a 
    * - write pointer, Gray
      - lane
      - two-flop synchronizer per bit
-   * - read pointer, Gray, stepped one code a cycle after a re-seat
+   * - read pointer, Gray, a copy stepped one code a cycle towards the read pointer, only forward (section Read pipeline and pointer crossing)
      - clk_host
      - two-flop synchronizer per bit
    * - snapshot request and acknowledge toggles
@@ -634,3 +643,5 @@ RTL freeze
 ----------
 
 The RTL described here is frozen at commit 9e47e5c. A later change to it needs a reason from a report, a review or a failing test, named in its commit message.
+
+The frozen RTL in ``rtl/`` stays as release 1.0 built it, and release 1.0 is rebuilt from it unchanged. Release 1.1 changes it by one functional ECO, kept as a patch in ``eco/eco1/`` that the build applies to a copy of the RTL and then to the routed 1.0 top (section ECO 1 of the flow's notes). The reason is the failing bench run ``bopending``: the frozen RTL takes a pending build-out while running only once the fill after the carry's own read is at least BO_DEPTH + 1, one word more than section Phase build-out gives, and with the host stream matched to the reads the fill stays at BO_DEPTH. The patch takes it at BO_DEPTH, running or not, with the read pipeline of section Read pipeline and pointer crossing unchanged. The lanes do not change.
