@@ -563,7 +563,7 @@ $(HANDOFF)/switch_test.rst: $(SWITCH)/run_ss/report.txt $(SWITCH)/run_ff/report.
 # Sign-off of both levels from a clean checkout: each level to GDS, the command on each, then the project's own
 # reports that the command does not make. It runs outside CI.
 .PHONY: signoff signoff-lane signoff-top signoff-scripts layout-check-routed
-signoff: signoff-lane signoff-top signoff-scripts
+signoff: signoff-lane signoff-top signoff-scripts signoff-eco1 eco1-scripts
 signoff-scripts: layout-check-routed check-exceptions flat scan-flush-lane scan-flush-top fourstate switch-corners \
   signoff-latency
 
@@ -595,3 +595,132 @@ signoff-lane: lane-route $(LANE)/final.def $(LANE)/final.gds
 	$(SIGNOFF) run signoff/txrs_lane.toml -j 8 --record --out $(BUILD)/signoff/txrs_lane
 signoff-top: top-route $(TOP)/final.def $(TOP)/final.gds
 	$(SIGNOFF) run signoff/txrs_top.toml -j 8 --record --out $(BUILD)/signoff/txrs_top
+
+# ECO 1 on the routed 1.0 top: the frozen RTL and every 1.0 stage stay as they are, and the patch in eco/eco1
+# is applied to a copy of the RTL
+ECO1 := $(BUILD)/eco1
+ECO1_RTL_DIR := $(ECO1)/rtl
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
+.PHONY: eco1-rtl
+eco1-rtl: $(ECO1)/design.json
+
+$(ECO1)/rtl.stamp: $(wildcard rtl/*.sv) $(ECO1_PATCHES)
+	rm -rf $(ECO1_RTL_DIR)
+	mkdir -p $(ECO1_RTL_DIR)
+	cp rtl/*.sv $(ECO1_RTL_DIR)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	touch $@
+
+$(ECO1)/design.json: design.json $(ECO1)/rtl.stamp
+	sed 's#"rtl/#"$(ECO1_RTL_DIR)/#' $< > $@.new
+	grep -q '"$(ECO1_RTL_DIR)/fifo_ctrl.sv"' $@.new
+	mv $@.new $@
+
+# synthesis of the patched RTL with the 1.0 top's settings: the source of the ECO's new logic, and the netlist
+# that the ECO's equivalence is judged against
+ECO1_TOP_RTL := $(patsubst rtl/%,$(ECO1_RTL_DIR)/%,$(TOP_RTL))
+ECO1_STAGES := $(ECO1)/synth/stages
+
+$(ECO1_TOP_RTL): $(ECO1)/rtl.stamp
+
+$(ECO1)/synth.stamp: $(ECO1)/rtl.stamp $(LANE_VIEWS)/txrs_lane.lef FORCE
+	@flow/stamp.sh $@ "$(SLOW_CELL_LIBS) $(MACRO_LIB) | $(SYNTH_DONT_USE_CELLS) | $(TOP_THREADS) | $(TOP_FLOW_MODE) | $(PLANNED_DERATE) $(TOP_DIE_MARGIN)" \
+	  $(ECO1_TOP_RTL) $(TOP_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(LANE_VIEWS)/txrs_lane_ss.lib
+
+$(ECO1)/synth.v: export SYNTH_TOP = txrs_top
+$(ECO1)/synth.v: export SYNTH_SOURCES = $(ECO1_TOP_RTL)
+$(ECO1)/synth.v: export SYNTH_BLACKBOXES = txrs_lane fakeregfile_128x64
+$(ECO1)/synth.v: export SYNTH_SDC = constraints/txrs_top/$(TOP_FLOW_MODE).sdc
+$(ECO1)/synth.v: export SYNTH_LIBERTY = $(SLOW_CELL_LIBS) $(LANE_VIEWS)/txrs_lane_ss.lib $(MACRO_LIB)
+$(ECO1)/synth.v: export SYNTH_LEFS = $(CELL_LEFS) $(LANE_VIEWS)/txrs_lane.lef $(MACRO_LEF)
+$(ECO1)/synth.v: export SYNTH_DONT_USE = $(SYNTH_DONT_USE_CELLS)
+$(ECO1)/synth.v: export SYNTH_TIE_HIGH = $(TIE_HIGH)
+$(ECO1)/synth.v: export SYNTH_TIE_LOW = $(TIE_LOW)
+$(ECO1)/synth.v: export SYNTH_THREADS = $(TOP_THREADS)
+$(ECO1)/synth.v: export SYNTH_DERATE = $(PLANNED_DERATE)
+$(ECO1)/synth.v: export SYNTH_DIE_MARGIN = $(TOP_DIE_MARGIN)
+$(ECO1)/synth.v: export SYNTH_REPORTS = $(ECO1)/synth
+$(ECO1)/synth.v: export SYNTH_NETLIST = $(ECO1)/synth.v
+$(ECO1)/synth.v: export SYNTH_STAGES = $(ECO1_STAGES)
+$(ECO1)/synth.v: export SYNTH_MODULE_NAMES = 1
+$(ECO1)/synth.v: $(ECO1)/synth.stamp
+	mkdir -p $(ECO1)/synth
+	env time -f 'Elapsed time: %e s' $(SYNTH) > $(ECO1)/synth/synth.log 2>&1 || { tail -20 $(ECO1)/synth/synth.log; exit 1; }
+	@grep -h 'Elapsed time' $(ECO1)/synth/synth.log
+
+# The ECO itself, on the routed 1.0 top: the changed registers' cones copied from the patched synthesis, dead
+# gates swept, the new cells placed with every other cell locked, the touched nets routed again, and the flow's
+# own fill, report and GDS stages as a flow variant of their own. The registers are those whose next state the
+# patch changes: the take bit of the control and its copy in each bank.
+ECO1_REGISTERS := u_fifo.take_armed$$_DFF_P_ $(foreach bank,0 1 2 3,u_bank$(bank).take_armed$$_DFF_P_)
+ECO1_FINAL := $(TOP)/results/asap7/txrs_top/eco1
+ECO1_REPORTS := $(TOP)/reports/asap7/txrs_top/eco1
+ECO1_LOGS := $(TOP)/logs/asap7/txrs_top/eco1
+# margins of the new logic's own repair, in ps, on placement estimates
+ECO1_SETUP_MARGIN := 20
+ECO1_HOLD_MARGIN := 20
+
+$(ECO1)/plan.txt: $(ECO1)/synth.v flow/common/eco_cone.py
+	python3 flow/common/eco_cone.py --netlist $< --lef $(CELL_LEFS) $(LANE_VIEWS)/txrs_lane.lef $(MACRO_LEF) \
+	  --registers $(foreach register,$(ECO1_REGISTERS),'$(register)') --prefix eco1 --output $@.new
+	mv $@.new $@
+
+$(ECO1_FINAL)/5_route.odb: $(ECO1)/plan.txt $(TOP_FINAL)/6_final.odb flow/txrs_top/eco1.tcl flow/txrs_top/route.tcl
+	mkdir -p $(@D) $(ECO1_REPORTS) $(ECO1_LOGS)
+	cp $(TOP_FINAL)/6_final.sdc $(@D)/5_route.sdc
+	PLATFORM_DIR=$(ASAP7_DIR) TXRS_LIBS="$(call level_libs,txrs_top,ss)" TXRS_ODB=$(TOP_FINAL)/6_final.odb \
+	  TXRS_ODB_SDC=$(TOP_FINAL)/6_final.sdc TXRS_ECO_PLAN=$< TXRS_ECO_REPORT=$(ECO1_REPORTS)/eco1_changes.txt \
+	  TXRS_ECO_TIMING=$(ECO1_REPORTS)/eco1_placed_timing.txt TXRS_ECO_DRC=$(ECO1_REPORTS)/eco1_drc.rpt TXRS_ECO_ODB=$@ \
+	  TXRS_ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) TXRS_ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(call PNR,$(TOP_THREADS)) flow/txrs_top/eco1.tcl > $(ECO1_LOGS)/5_4_eco1.log 2>&1 \
+	  || { tail $(ECO1_LOGS)/5_4_eco1.log; exit 1; }
+	grep 'txrs eco1' $(ECO1_LOGS)/5_4_eco1.log
+
+$(ECO1_FINAL)/6_final.gds: $(ECO1_FINAL)/5_route.odb
+	$(TOP_FLOW) FLOW_VARIANT=eco1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.v: $(ECO1_FINAL)/6_final.gds
+
+$(ECO1)/final.gds: $(ECO1_FINAL)/6_final.gds
+	cp $< $@
+
+$(ECO1)/final.def: $(ECO1_FINAL)/6_final.odb flow/txrs_top/final_def.tcl
+	TXRS_ODB=$< TXRS_DEF=$@ $(call PNR,4) flow/txrs_top/final_def.tcl > $(ECO1)/final_def.log 2>&1 || { tail $(ECO1)/final_def.log; exit 1; }
+
+# the ECO's own reports: layout and route checks, equivalence of the routed netlist with the patched RTL, flat
+# timing, the netlist simulations and the shift-mode exception proof, each in folders of their own
+.PHONY: eco1 signoff-eco1 eco1-scripts eco1-checks eco1-equiv eco1-flat eco1-gate eco1-switch
+eco1: $(ECO1)/final.def $(ECO1)/final.gds
+
+eco1-checks: $(ECO1)/final.def $(ECO1_FINAL)/6_final.v
+	python3 scripts/check_route.py --level txrs_top --drc $(ECO1_REPORTS)/eco1_drc.rpt \
+	  --global-route-log $(ECO1_LOGS)/5_4_eco1.log --final-report $(ECO1_REPORTS)/6_finish.rpt --pending signoff/pending
+	python3 scripts/check_layout.py --level txrs_top --def $(ECO1)/final.def --config flow/txrs_top/config.mk \
+	  --stage routed --pending signoff/pending
+	python3 scripts/check_cells.py --level txrs_top --def $(ECO1)/final.def --pending signoff/pending
+	python3 scripts/check_shift_exceptions.py --module txrs_top --netlist $(ECO1_FINAL)/6_final.v --liberty $(SEQ_LIBS)
+
+eco1-equiv: $(ECO1_FINAL)/6_final.v $(ECO1)/synth.v
+	$(MAKE) --no-print-directory top-equiv TOP_RTL="$(ECO1_TOP_RTL)" TOP_STAGES=$(ECO1_STAGES) \
+	  TOP_EQUIV_NETLIST=$(ECO1_FINAL)/6_final.v TOP_EQUIV_WORK=$(ECO1)/equiv
+
+eco1-flat: $(ECO1_FINAL)/6_final.v
+	$(MAKE) --no-print-directory flat FLAT_RUN=$(ECO1)/flat TOP_FINAL_NETLIST=$(ECO1_FINAL)/6_final.v \
+	  TOP_FINAL_SPEF=$(ECO1_FINAL)/6_final.spef
+
+eco1-gate: $(ECO1_FINAL)/6_final.v $(ECO1)/rtl.stamp
+	$(MAKE) --no-print-directory scan-flush-top fourstate GATE_DIR=$(ECO1)/gate TOP_NETLIST=$(ECO1_FINAL)/6_final.v \
+	  TOP_RTL="$(ECO1_TOP_RTL)"
+
+eco1-switch: $(ECO1_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory switch SWITCH=$(ECO1)/switch SWITCH_DB=$(ECO1_FINAL)/6_final.odb SWITCH_CORNER=ss \
+	  SWITCH_RUN=$(ECO1)/switch/run_ss
+	$(MAKE) --no-print-directory switch SWITCH=$(ECO1)/switch SWITCH_DB=$(ECO1_FINAL)/6_final.odb SWITCH_CORNER=ff \
+	  SWITCH_RUN=$(ECO1)/switch/run_ff
+
+eco1-scripts: eco1-checks eco1-equiv eco1-flat eco1-gate eco1-switch
+
+signoff-eco1: eco1
+	$(SIGNOFF) run signoff/txrs_top_eco1.toml -j 8 --record --out $(BUILD)/signoff/txrs_top_eco1

@@ -101,7 +101,7 @@ Each lane has a bank of four ``fakeregfile_128x64`` macros, behind the wrapper `
    * - Quantity
      - Definition
    * - host-side fill
-     - write pointer minus synchronized read pointer, modulo 256
+     - write pointer minus the synchronized copy of the read pointer (section Read pipeline and pointer crossing), modulo 256
    * - ``host_ready``
      - high when the host-side fill after this cycle's write is at most 123 words, and no reset of either side is active
    * - lane-side fill
@@ -114,11 +114,11 @@ The read enable of each bank comes from its own copy of the NCO carry register, 
 Read pipeline and pointer crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane side decides each cycle what the next carry does, from two registered bits that the control and each bank keep alike: "readable" (the next carry reads) and "take armed" (the next carry takes a build-out). Both are computed from the fill after this cycle's own read: the synchronized write pointer of the last cycle minus the read pointer after this cycle's carry. A carry with "readable" set reads the word at the read pointer and steps the pointer by one. A carry with "take armed" set re-seats the pointer instead of stepping it, to the synchronized write pointer of the cycle before the carry minus BO_DEPTH, and the next carry reads at that address with the realign marker. The take carry itself reads the word at the old pointer when the lane side is running, which goes to the lanes as the last word before the re-seat, and reads nothing when the lane side is not running.
+The lane side decides each cycle what the next carry does, from two registered bits that the control and each bank keep alike: "readable" (the next carry reads) and "take armed" (the next carry takes a build-out). Both are computed from the fill after this cycle's own read, which is the lane's registered copy of the write pointer minus the read pointer after this cycle's carry. A carry with "readable" set reads the word at the read pointer and steps the pointer by one. A carry with "take armed" set re-seats the pointer instead of stepping it, to the same registered write pointer that armed the take minus BO_DEPTH, and "readable" is then set, so the next carry reads at that address with the realign marker. The take carry itself reads the word at the old pointer when the lane side is running, which goes to the lanes as the last word before the re-seat, and reads nothing when the lane side is not running.
 
-The re-seat never moves the read pointer back past a word that it has passed. The take was armed from a fill of at least BO_DEPTH after the last read, and the re-seat address comes from that write pointer or a later one, so it is at or after the word that the take carry reads. Where it equals that word (the fill was exactly BO_DEPTH and no word arrived in between), that word is read twice: by the take carry, and again as the first word after the re-seat. A re-seat moves the pointer forward by the fill minus BO_DEPTH words, which may be several.
+The re-seat never moves the read pointer back past a word that it has passed. The take was armed from a fill of at least BO_DEPTH after the last read, and the re-seat address comes from that same write pointer, so it is at or after the word that the take carry reads. Where it equals that word (the fill that armed the take was exactly BO_DEPTH), that word is read twice: by the take carry, and again as the first word after the re-seat. A re-seat moves the pointer forward by the fill minus BO_DEPTH words, which may be several. Because BO_DEPTH is at least 4, a carry that takes always finds words, so no carry both takes and underflows.
 
-The read pointer that clk_host sees is a copy in the lane domain that steps one word a cycle towards the read pointer, only forward, and is Gray-coded for the synchronizer. Because the read pointer never moves back, the copy is never ahead of it; the read pointer never passes the lane's copy of the write pointer, which never passes the write pointer itself. So the copy changes by one Gray code a cycle at most, never passes the write pointer, and after a forward re-seat frees the skipped words one a cycle. A word that the take carry reads and the re-seat lands on is still ahead of the copy, so the host does not overwrite it before its second read.
+The read pointer that clk_host sees is a copy in the lane domain that steps one word a cycle towards the read pointer, only forward, and is Gray-coded for the synchronizer. Because the read pointer never moves back, the copy is never ahead of it; the read pointer never passes the lane's copy of the write pointer, which never passes the write pointer itself. So the copy changes by one Gray code a cycle at most, except when a reset of the read side clears it, and never passes the write pointer. After a forward re-seat of k words the copy closes the gap at 1 - s words a cycle, since the read pointer itself moves s words a cycle, and until it has caught up the host-side fill and ``host_ready`` count the skipped words as held. A word that the take carry reads and the re-seat lands on is not behind the copy, so the host does not overwrite it before its second read.
 
 NCO
 ---
@@ -135,7 +135,7 @@ The carry is registered in four copies, one for each bank, placed beside the acc
 
 The step changes only at the apply strobe, which the loop raises in interval cycle 768 (see the loop section). A new step target is received from the loop at any time. The NCO rebuilds the multiples for the target into a second bank, which takes at most 40 cycles, and at the first apply strobe at which that bank is complete, the step and the bank are swapped in together. The first cycle that uses the new step is the cycle after the strobe.
 
-The NCO phase word is the consumed-sample count in unsigned 16.16 samples: ``{word_count[10:0], A[36:32], A[31:16]}``, where ``word_count`` counts carries and is cleared by a build-out, at the word boundary at which the read pointer is re-seated.
+The NCO phase word is the consumed-sample count in unsigned 16.16 samples: ``{word_count[10:0], A[36:32], A[31:16]}``, where ``word_count`` counts carries and is cleared by a build-out in the lane cycle of the take carry's read, the cycle after the NCO cycle whose carry takes it. A carry of that same cycle is not counted, so the count after a build-out starts from the carries of the following cycles.
 
 Phase broadcast
 ---------------
@@ -420,7 +420,9 @@ A build-out is requested by writing CTRL.buildout, by a reference switch event, 
 * the loop discards a snapshot in flight and reloads at the next one, and keeps its integrator,
 * ``ph_realign`` marks the first word read after the re-seat, and the lanes output zero until their window holds four words read after it.
 
-A request that arrives while one is pending is merged with it. After a lane or host reset the lane side is not running, so a build-out follows as soon as the FIFO holds BO_DEPTH words. STATUS.running is set by every build-out and cleared by a lane or host reset.
+A request that arrives while one is pending is merged with it. After a lane or host reset the lane side is not running, so a build-out follows as soon as the FIFO holds BO_DEPTH words. STATUS.running is set by every build-out and cleared by a lane or host reset. A take in the lane cycle in which a host reset reaches the lane side still counts in BO_COUNT and clears the NCO word count, and the build-out that follows the reset counts again.
+
+The lane-side fill cannot reach every BO_DEPTH that the register accepts. With the host writing whenever ``host_ready`` allows, the lane-side fill settles at the host-side limit of section FIFO less the words in flight across the two pointer crossings. The design review's simulation of the FIFO control alone, with a 741 ps lane clock, put it at 116 to 118 words at steps of 0.9 and 0.99 and at 119 to 120 at 0.6. A pending build-out with BO_DEPTH above that is not taken while the lane side is running, and one with a host stream matched to the reads waits until the fill reaches BO_DEPTH.
 
 Registers
 ---------

@@ -8,13 +8,13 @@
    logic         readable;
    logic         take_armed;
    logic         running;
-@@ -133,17 +132,19 @@
+@@ -133,17 +132,18 @@
    assign underflow_event = carry && running && !readable;
  
    // the fill counts against the write pointer of the last cycle and, after a carry, without the word that
 -  // carry reads. the take then never moves the read pointer back past a word that was read.
-+  // carry reads. A take armed from it finds at least depth unread words at the read pointer, and the re-seat
-+  // address, from the same or a later write pointer, is at or after the word that the take carry reads.
++  // carry reads. a take armed from it finds at least depth unread words at the read pointer, and the re-seat
++  // address comes from the same write pointer, so it is at or after the word that the take carry reads.
    assign fill_now = write_pointer_lane - read_pointer;
    assign fill_after = fill_now - P'(read_now);
    assign depth = P'(cfg_bo_depth);
@@ -25,9 +25,8 @@
  
 -  // a carry that is taken while running also reads, so one more word is needed
 -  assign depth_reached = running_next ? fill_after >= depth_plus_one : fill_after >= depth;
-+  // Phase build-out: taken at a carry that finds at least depth words, running or not. A take carry that
-+  // reads while running reads the word at the read pointer, and the re-seat never moves the pointer back past
-+  // it; when it lands on that word, the word is read again as the first word after the re-seat.
++  // taken at depth words, running or not. a take carry that reads while running reads the word at the read
++  // pointer, and when the re-seat lands on that word it is read again as the first word after the re-seat.
 +  assign depth_reached = fill_after >= depth;
  
    assign take_next = (pending_next || !running_next) && depth_reached;

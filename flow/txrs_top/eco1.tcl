@@ -1,0 +1,376 @@
+foreach lib $::env(TXRS_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TXRS_ODB)
+read_sdc $::env(TXRS_ODB_SDC)
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report [open $::env(TXRS_ECO_REPORT) w]
+
+proc find_inst { name } {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if { $inst ne "NULL" } {
+      return $inst
+    }
+  }
+  error "txrs eco1: no instance $name in the routed top"
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_buffer { inst } {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# An input port that the 1.0 layout buffers is met behind its buffer, so that no port drives logic directly.
+proc port_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    error "txrs eco1: no port $name"
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] && [string match port_buffer* [$inst getName]] } {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# the start's timing at the changed registers and the read enables, on the same estimates as the repair below
+estimate_parasitics -placement
+report_checks -path_delay max -to [get_pins {u_fifo.take_armed*/D u_bank*.take_armed*/D}] -format end -digits 1 -group_path_count 5
+report_checks -path_delay max -to [get_pins u_bank*.u_ram*.u_macro/ren_in] -format end -digits 1
+
+# the changed registers' cones, from the patched synthesis
+set touched {}
+set added {}
+set synthesized [dict create]
+set channel [open $::env(TXRS_ECO_PLAN)]
+set plan [split [read $channel] "\n"]
+close $channel
+foreach line $plan {
+  if { [lindex $line 0] ne "cell" } {
+    continue
+  }
+  lassign $line - name master_name source
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "txrs eco1: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  dict set synthesized $name $source
+}
+foreach line $plan {
+  if { [lindex $line 0] ne "pin" } {
+    continue
+  }
+  lassign $line - name pin kind source source_pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "txrs eco1: no pin $pin on $name"
+  }
+  switch $kind {
+    net {
+      set net [$block findNet $source]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $block $source]
+      }
+    }
+    inst {
+      set net [[[find_inst $source] findITerm $source_pin] getNet]
+    }
+    port {
+      set net [port_net $source]
+    }
+    default {
+      error "txrs eco1: unknown plan line $line"
+    }
+  }
+  if { $net eq "NULL" } {
+    error "txrs eco1: $source $source_pin has no net"
+  }
+  $iterm connect $net
+  lappend touched [$net getName]
+}
+
+# Each register's D is followed back through the routed buffers to the gate that computes it. Every sink behind
+# that gate must be one of the changed registers, and the new cone's gate then drives the same net.
+set registers {}
+set roots [dict create]
+set dead {}
+foreach line $plan {
+  if { [lindex $line 0] ne "root" } {
+    continue
+  }
+  lassign $line - register name pin
+  lappend registers [[find_inst $register] getName]
+  set net [[[find_inst $register] findITerm D] getNet]
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      error "txrs eco1: the D net of $register has no driver"
+    }
+    if { ![is_buffer [$driver getInst]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if { [dict exists $roots [$net getName]] && [dict get $roots [$net getName]] ne "$name $pin" } {
+    error "txrs eco1: registers behind [$net getName] take different new gates"
+  }
+  dict set roots [$net getName] "$name $pin"
+}
+dict for {net_name source} $roots {
+  set net [$block findNet $net_name]
+  set sinks [list $net]
+  set index 0
+  while { $index < [llength $sinks] } {
+    set current [lindex $sinks $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_buffer $inst] } {
+        lappend sinks [[$inst findITerm Y] getNet]
+      } elseif { [$inst getName] ni $registers || [[$iterm getMTerm] getName] ne "D" } {
+        error "txrs eco1: [$inst getName]/[[$iterm getMTerm] getName] behind $net_name is not a changed register"
+      }
+    }
+    if { [llength [$current getBTerms]] > 0 } {
+      error "txrs eco1: a port is behind $net_name"
+    }
+  }
+  set old_driver [driver_of $net]
+  set old_gate [$old_driver getInst]
+  $old_driver disconnect
+  lassign $source name pin
+  [[$block findInst $name] findITerm $pin] connect $net
+  lappend touched $net_name
+  puts $report "root $net_name: [$old_gate getName] ([[$old_gate getMaster] getName]) replaced by $name ($pin)"
+  lappend dead $old_gate
+}
+
+# dead gates: cells whose outputs drive nothing, from the replaced gates back
+set removed {}
+set destroyed {}
+while { [llength $dead] > 0 } {
+  set inst [lindex $dead 0]
+  set dead [lrange $dead 1 end]
+  if { $inst in $destroyed } {
+    continue
+  }
+  set master [$inst getMaster]
+  if { [$master isBlock] || [regexp {^(ICG|DFF|SDF|DHL|DLL|TAP|FILLER|DECAP)} [$master getName]] } {
+    continue
+  }
+  set live 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+      set live 1
+    }
+  }
+  if { $live } {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      lappend inputs $net
+    }
+  }
+  lappend removed [$inst getName]
+  puts $report "removed [$inst getName] [$master getName]"
+  lappend destroyed $inst
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+      continue
+    }
+    lappend touched [$net getName]
+    set driver [driver_of $net]
+    if { $driver ne "NULL" } {
+      lappend dead [$driver getInst]
+    }
+  }
+}
+puts "txrs eco1: [llength $added] cells added, [llength $removed] dead cells removed"
+
+# new cells start at the mean of the pins that they meet, and are legalized with every other cell locked
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  foreach inst $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst eq $inst || ![$other_inst isPlaced] } {
+          continue
+        }
+        lassign [$other getAvgXY] found x y
+        if { $found } {
+          set sum_x [expr { $sum_x + $x }]
+          set sum_y [expr { $sum_y + $y }]
+          incr count
+        }
+      }
+    }
+    if { $count > 0 } {
+      $inst setLocation [expr { int($sum_x / $count) }] [expr { int($sum_y / $count) }]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $added {
+  if { ![$inst isPlaced] } {
+    error "txrs eco1: no place found for [$inst getName]"
+  }
+}
+
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers } {
+    lappend fillers [$master getName]
+  }
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The copied cones come as synthesis mapped them, without the repairs that the flow made on placement. They
+# are repaired alone: every other cell is kept as it is, so that no start cell changes or moves.
+estimate_parasitics -placement
+set frozen_cells {}
+array unset is_new
+foreach inst $added {
+  set is_new($inst) 1
+}
+array unset is_frozen
+foreach inst [$block getInsts] {
+  if { ![info exists is_new($inst)] } {
+    lappend frozen_cells [$inst getName]
+    set is_frozen([$inst getName]) 1
+  }
+}
+set_dont_touch [get_cells $frozen_cells]
+array unset is_touched
+foreach name $touched {
+  set is_touched($name) 1
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![info exists is_touched([$net getName])] } {
+    lappend frozen_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $frozen_nets]
+puts "txrs eco1: [llength $frozen_cells] cells and [llength $frozen_nets] nets kept out of the repair"
+foreach register $registers {
+  report_checks -path_delay max -to [get_pins $register/D] -format end -digits 1
+}
+report_worst_slack -max -digits 1
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(TXRS_ECO_SETUP_MARGIN) -remap -verbose
+repair_timing -hold -hold_margin $::env(TXRS_ECO_HOLD_MARGIN) -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set legal {}
+foreach inst [$block getInsts] {
+  if { [info exists is_frozen([$inst getName])] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend legal $inst
+  }
+}
+detailed_placement
+foreach inst $legal {
+  $inst setPlacementStatus PLACED
+}
+set added {}
+foreach inst [$block getInsts] {
+  if { ![info exists is_frozen([$inst getName])] } {
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+
+# timing of the new logic on placement estimates, ahead of routing
+estimate_parasitics -placement
+set changed_pins [get_pins {u_fifo.take_armed*/D u_bank*.take_armed*/D}]
+report_checks -path_delay max -to $changed_pins -format end -group_path_count 5 -digits 1 > $::env(TXRS_ECO_TIMING)
+report_checks -path_delay min -to $changed_pins -format end -group_path_count 5 -digits 1 >> $::env(TXRS_ECO_TIMING)
+report_checks -path_delay max -to $changed_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  >> $::env(TXRS_ECO_TIMING)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] route.tcl]
+puts "global_route -start_incremental"
+global_route -start_incremental
+set cleared 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "global_route -end_incremental"
+global_route -end_incremental
+puts "txrs eco1: [llength [lsort -unique $touched]] nets touched, $cleared wires cleared"
+puts $report "nets rerouted [llength [lsort -unique $touched]]"
+
+detailed_route -output_drc $::env(TXRS_ECO_DRC) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -or_seed 1 -verbose 1
+filler_placement $fillers
+global_connect
+check_placement
+foreach inst $added {
+  set source repair
+  if { [dict exists $synthesized [$inst getName]] } {
+    set source [dict get $synthesized [$inst getName]]
+  }
+  puts $report "added [$inst getName] [[$inst getMaster] getName] from $source at [$inst getLocation]"
+}
+close $report
+write_db $::env(TXRS_ECO_ODB)
