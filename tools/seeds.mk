@@ -1,0 +1,76 @@
+# the top testbench over many seeds, on the frozen RTL and on the ECO 1 RTL
+
+ifndef ECO1_RTL_DIR
+$(error tools/seeds.mk is included after the ECO 1 rules, which define ECO1_RTL_DIR)
+endif
+
+SEEDS := $(BUILD)/seeds
+SEEDS_RUNS := workload reduced resets buildout underflow ahb loop latency rateswitch loopclose bosnap rxfreeze \
+  switch20 merged bopending steplate w1c
+SEEDS_BENCH := $(filter tb/%,$(shell cat tb/bench.f))
+# +period_ns goes last on the command line, as in the sign-off command's runs
+SEEDS_PERIOD := 0.74074
+SEEDS_JOBS ?= 8
+# the slowest run (loop) took 14 s at 8 jobs, so a run that hangs is stopped early
+SEEDS_TIMEOUT := 300
+
+# By default each RTL set is built once by poppy verilate into a two-state binary, as sign-off runs the bench in
+# Verilator, and the binary runs every seed. With SEEDS_MODE=fourstate, poppy sim compiles and runs each seed in
+# four states.
+SEEDS_MODE ?= binary
+ifeq ($(filter binary fourstate,$(SEEDS_MODE)),)
+$(error SEEDS_MODE is binary or fourstate, not $(SEEDS_MODE))
+endif
+
+# The binary closes its output with Poppy's own $finish report, which is left out when the last line is taken.
+SEEDS_IGNORE_binary := --ignore '^- (.*: Verilog \$$finish|S i m u l a t i o n   R e p o r t: .*|Verilator: .*)$$'
+SEEDS_IGNORE_fourstate :=
+
+# The frozen RTL takes a pending build-out while running only once the fill after the take carry's own read is
+# BO_DEPTH + 1, one word later than the specification, section Phase build-out, allows. With seed 4 the take of
+# bopending then comes 37 carries after the bench's bound (pending list, bench.txrs_top.bopending). ECO 1 mends it.
+SEEDS_FROZEN_EXPECTED_FAILS := bopending:4
+SEEDS_ECO1_EXPECTED_FAILS :=
+
+SEEDS_FROZEN_RUNS := $(addsuffix :1-10,$(SEEDS_RUNS))
+SEEDS_ECO1_RUNS := $(foreach run,$(SEEDS_RUNS),$(run):$(if $(filter bopending,$(run)),1-20,1-10))
+
+# $(call seeds_rules,SET,RTL,PREREQUISITES)
+define seeds_rules
+$(SEEDS)/$(1)/files.f: $(GATE_CELLS) $(2) $(3) $(SEEDS_BENCH) tools/seeds.mk
+	mkdir -p $$(@D)
+	printf '%s\n' $(GATE_CELLS) $(2) $(SEEDS_BENCH) > $$@
+
+$(SEEDS)/$(1)/obj/txrs_tb: $(SEEDS)/$(1)/files.f
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(SIM_EXE) verilate --binary --timing -Wno-fatal --build-jobs 4 --top-module txrs_tb -o txrs_tb --Mdir $$(@D) \
+	  -f $$< > $(SEEDS)/$(1)/build.log 2>&1 || { tail -20 $(SEEDS)/$(1)/build.log; exit 1; }
+	test -x $$@
+endef
+
+$(eval $(call seeds_rules,frozen,$(TOP_RTL),))
+$(eval $(call seeds_rules,eco1,$(ECO1_TOP_RTL),$(ECO1)/rtl.stamp))
+
+seeds_needs_binary = $(SEEDS)/$(1)/obj/txrs_tb
+seeds_needs_fourstate = $(SEEDS)/$(1)/files.f
+seeds_command_binary = $(SEEDS)/$(1)/obj/txrs_tb
+seeds_command_fourstate = $(SIM) --threads 1 --build-threads 1 --seed {seed} --top txrs_tb -f $(SEEDS)/$(1)/files.f
+
+# $(call seeds_run,SET,RUNS,EXPECTED FAILS)
+define seeds_run
+	rm -rf $(SEEDS)/$(1)/$(SEEDS_MODE)
+	python3 scripts/bench_seeds.py --jobs $(SEEDS_JOBS) --timeout $(SEEDS_TIMEOUT) \
+	  --logs $(SEEDS)/$(1)/$(SEEDS_MODE)/logs --table $(SEEDS)/$(1)/$(SEEDS_MODE)/table.txt \
+	  $(addprefix --run ,$(2)) $(addprefix --expect-fail ,$(3)) $(SEEDS_IGNORE_$(SEEDS_MODE)) \
+	  -- $(call seeds_command_$(SEEDS_MODE),$(1)) +test={run} +seed={seed} +period_ns=$(SEEDS_PERIOD)
+endef
+
+.PHONY: bench-seeds bench-seeds-frozen bench-seeds-eco1
+bench-seeds: bench-seeds-eco1 bench-seeds-frozen
+
+bench-seeds-frozen: $(call seeds_needs_$(SEEDS_MODE),frozen) scripts/bench_seeds.py
+	$(call seeds_run,frozen,$(SEEDS_FROZEN_RUNS),$(SEEDS_FROZEN_EXPECTED_FAILS))
+
+bench-seeds-eco1: $(call seeds_needs_$(SEEDS_MODE),eco1) scripts/bench_seeds.py
+	$(call seeds_run,eco1,$(SEEDS_ECO1_RUNS),$(SEEDS_ECO1_EXPECTED_FAILS))
