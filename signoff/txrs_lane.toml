@@ -59,3 +59,11 @@ model = ["macros/fakeregfile_128x64.sv"]
 what = "unread_input"
 names = ["ph_adv[5]"]
 reason = "the base moves by the advance modulo 32, so bit 5 (an advance of exactly 32) never changes it; the port keeps the specification's six bits"
+
+# A one-cycle rst_lane_n after the window has filled makes the lost reset of valid_shifted (mutant 15 of the
+# draw) show at dac_data; the top never gives the lane so short a reset, and the proof under make mutant15 covers
+# resets of two cycles or more.
+[[extra_bench]]
+top = "lane_reset_tb"
+files = ["tb/lane_reset_tb.sv"]
+plusargs = ["+reset_cycles=1", "+reset_cycles=4"]
