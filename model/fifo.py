@@ -50,6 +50,7 @@ class LaneSide:
         self.running = False
         self.pending = False
         self.underflow = False
+        self.realign_next = False
         self.buildouts = 0
 
     def request_buildout(self):
@@ -58,17 +59,19 @@ class LaneSide:
     def carry(self, write_ptr_sync):
         """Returns (address or None, realign, buildout) of the read after this carry.
 
-        address None with running set is an underflow: a zero word is passed.
-        Nothing is read while the lane side is not running.
+        A take carry reads the word at the old pointer while running, and nothing otherwise, and re-seats the
+        pointer; the next carry reads at the re-seat address with the realign marker. address None with running
+        set and no take is an underflow: a zero word is passed. Nothing is read while the lane side is not
+        running.
         """
         if (self.pending or not self.running) and fill(write_ptr_sync, self.read_ptr) >= self.depth:
+            address = self.read_ptr % 128 if self.running else None
             self.read_ptr = (write_ptr_sync - self.depth) % FIFO_PTR_MOD
             self.pending = False
             self.running = True
+            self.realign_next = True
             self.buildouts += 1
-            address = self.read_ptr
-            self.read_ptr = (self.read_ptr + 1) % FIFO_PTR_MOD
-            return address % 128, True, True
+            return address, False, True
         if not self.running:
             return None, False, False
         if fill(write_ptr_sync, self.read_ptr) == 0:
@@ -76,4 +79,6 @@ class LaneSide:
             return None, False, False
         address = self.read_ptr
         self.read_ptr = (self.read_ptr + 1) % FIFO_PTR_MOD
-        return address % 128, False, False
+        realign = self.realign_next
+        self.realign_next = False
+        return address % 128, realign, False

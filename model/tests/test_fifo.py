@@ -34,7 +34,8 @@ def test_host_ready_check_flags_late_drop():
 def test_underflow_passes_zero_word_and_holds_pointer():
     lane = LaneSide(depth=4)
     assert lane.carry(3) == (None, False, False)
-    assert lane.carry(4) == (0, True, True) and lane.running
+    assert lane.carry(4) == (None, False, True) and lane.running
+    assert lane.carry(4) == (0, True, False)
     for address in (1, 2, 3):
         assert lane.carry(4) == (address, False, False)
     assert lane.carry(4) == (None, False, False) and lane.underflow
@@ -50,9 +51,13 @@ def test_buildout_reseats_at_first_carry_with_depth():
     lane.request_buildout()
     assert lane.carry(lane.read_ptr + 63)[2] is False
     write_ptr = (lane.read_ptr + 64) % 256
+    old = lane.read_ptr % 128
     address, realign, taken = lane.carry(write_ptr)
-    assert taken and realign and address == (write_ptr - 64) % 128
-    assert lane.read_ptr == (write_ptr - 63) % 256 and lane.buildouts == 1
+    assert taken and not realign and address == old
+    assert lane.read_ptr == (write_ptr - 64) % 256 and lane.buildouts == 1
+    address, realign, taken = lane.carry(write_ptr)
+    assert not taken and realign and address == (write_ptr - 64) % 128 == old
+    assert lane.read_ptr == (write_ptr - 63) % 256
 
 
 def test_depth_limits():
