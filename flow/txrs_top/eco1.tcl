@@ -8,6 +8,24 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $::env(TXRS_ECO_REPORT) w]
 
+# start places, against which every step is held
+array set start_place {}
+foreach inst [$block getInsts] {
+  if { ![string match FILLER* [$inst getName]] } {
+    set start_place([$inst getName]) "[$inst getLocation] [$inst getOrient]"
+  }
+}
+proc check_moved { step } {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [info exists ::start_place($name)] && $::start_place($name) ne "[$inst getLocation] [$inst getOrient]" } {
+      lappend moved $name
+    }
+  }
+  puts "txrs eco1: after $step, [llength $moved] start cells moved [lrange $moved 0 9]"
+}
+
 proc find_inst { name } {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
@@ -32,35 +50,60 @@ proc is_buffer { inst } {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# An input port that the 1.0 layout buffers is met behind its buffer, so that no port drives logic directly.
+# A port leaf is met on the net of its buffer tree whose driver stands nearest the logic being replaced, as the
+# start's own loads are: the port net itself can run to the die edge, and an input under case analysis gets no
+# buffer from repair.
 proc port_net { name } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   if { $bterm eq "NULL" } {
     error "txrs eco1: no port $name"
   }
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [is_buffer $inst] && [string match port_buffer* [$inst getName]] } {
-      return [[$inst findITerm Y] getNet]
+  set best [$bterm getNet]
+  set best_distance 1e30
+  set nets [list $best]
+  set index 0
+  while { $index < [llength $nets] } {
+    set net [lindex $nets $index]
+    incr index
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![is_buffer $inst] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend nets $output
+      lassign [$inst getLocation] x y
+      set distance [expr { hypot($x - $::reference_x, $y - $::reference_y) }]
+      if { $distance < $best_distance } {
+        set best $output
+        set best_distance $distance
+      }
     }
   }
-  return $net
+  return $best
 }
 
-# the start's timing at the changed registers and the read enables, on the same estimates as the repair below
-estimate_parasitics -placement
-report_checks -path_delay max -to [get_pins {u_fifo.take_armed*/D u_bank*.take_armed*/D}] -format end -digits 1 -group_path_count 5
-report_checks -path_delay max -to [get_pins u_bank*.u_ram*.u_macro/ren_in] -format end -digits 1
-
 # the changed registers' cones, from the patched synthesis
-set touched {}
-set added {}
-set synthesized [dict create]
 set channel [open $::env(TXRS_ECO_PLAN)]
 set plan [split [read $channel] "\n"]
 close $channel
+set reference_x {}
+foreach line $plan {
+  if { [lindex $line 0] eq "root" && $reference_x eq {} } {
+    set driver [driver_of [[[find_inst [lindex $line 1]] findITerm D] getNet]]
+    while { $driver ne "NULL" && [is_buffer [$driver getInst]] } {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    if { $driver eq "NULL" } {
+      error "txrs eco1: no gate before [lindex $line 1]"
+    }
+    lassign [[$driver getInst] getLocation] reference_x reference_y
+  }
+}
+set touched {}
+set added {}
+set synthesized [dict create]
 foreach line $plan {
   if { [lindex $line 0] ne "cell" } {
     continue
@@ -168,6 +211,7 @@ dict for {net_name source} $roots {
 
 # dead gates: cells whose outputs drive nothing, from the replaced gates back
 set removed {}
+set removed_places {}
 set destroyed {}
 while { [llength $dead] > 0 } {
   set inst [lindex $dead 0]
@@ -197,6 +241,7 @@ while { [llength $dead] > 0 } {
     }
   }
   lappend removed [$inst getName]
+  lappend removed_places [$inst getLocation]
   puts $report "removed [$inst getName] [$master getName]"
   lappend destroyed $inst
   odb::dbInst_destroy $inst
@@ -214,40 +259,47 @@ while { [llength $dead] > 0 } {
 }
 puts "txrs eco1: [llength $added] cells added, [llength $removed] dead cells removed"
 
-# new cells start at the mean of the pins that they meet, and are legalized with every other cell locked
-set dbu [expr { double([$block getDbUnitsPerMicron]) }]
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  foreach inst $added {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if { $other_inst eq $inst || ![$other_inst isPlaced] } {
-          continue
-        }
-        lassign [$other getAvgXY] found x y
-        if { $found } {
-          set sum_x [expr { $sum_x + $x }]
-          set sum_y [expr { $sum_y + $y }]
-          incr count
-        }
-      }
-    }
-    if { $count > 0 } {
-      $inst setLocation [expr { int($sum_x / $count) }] [expr { int($sum_y / $count) }]
-      $inst setPlacementStatus PLACED
-    }
-  }
+# The new cells start where the gates that they replace stood, which the flow placed for this logic's timing,
+# and are legalized around it with every other cell locked.
+if { [llength $removed_places] == 0 } {
+  error "txrs eco1: no replaced gate gives the new cells a place"
 }
+set sum_x 0
+set sum_y 0
+foreach place $removed_places {
+  lassign $place x y
+  set sum_x [expr { $sum_x + $x }]
+  set sum_y [expr { $sum_y + $y }]
+}
+set centre_x [expr { int($sum_x / [llength $removed_places]) }]
+set centre_y [expr { int($sum_y / [llength $removed_places]) }]
+puts "txrs eco1: new cells start at [expr { $centre_x / double([$block getDbUnitsPerMicron]) }] [expr { $centre_y / double([$block getDbUnitsPerMicron]) }] um"
 foreach inst $added {
-  if { ![$inst isPlaced] } {
-    error "txrs eco1: no place found for [$inst getName]"
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus PLACED
+}
+
+# cells that the patch sizes or swaps in place, at their start places
+foreach { name master_name } $::env(TXRS_ECO_SWAPS) {
+  set inst [find_inst $name]
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "txrs eco1: no master $master_name"
+  }
+  puts $report "swapped $name [[$inst getMaster] getName] to $master_name"
+  set kept [$inst isDoNotTouch]
+  set status [$inst getPlacementStatus]
+  lassign [$inst getLocation] x y
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  $inst setDoNotTouch $kept
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      lappend touched [[$iterm getNet] getName]
+    }
   }
 }
 
@@ -266,7 +318,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+check_moved "the new cells' first places"
 detailed_placement
+check_moved "legalizing the new cells"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -298,16 +352,6 @@ foreach net [$block getNets] {
   }
 }
 set_dont_touch [get_nets $frozen_nets]
-puts "txrs eco1: [llength $frozen_cells] cells and [llength $frozen_nets] nets kept out of the repair"
-foreach register $registers {
-  report_checks -path_delay max -to [get_pins $register/D] -format end -digits 1
-}
-report_worst_slack -max -digits 1
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(TXRS_ECO_SETUP_MARGIN) -remap -verbose
-repair_timing -hold -hold_margin $::env(TXRS_ECO_HOLD_MARGIN) -verbose
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 set legal {}
 foreach inst [$block getInsts] {
   if { [info exists is_frozen([$inst getName])] && [$inst getPlacementStatus] eq "PLACED" } {
@@ -315,7 +359,21 @@ foreach inst [$block getInsts] {
     lappend legal $inst
   }
 }
+puts "txrs eco1: [llength $frozen_cells] cells and [llength $frozen_nets] nets kept out of the repair"
+foreach register $registers {
+  report_checks -path_delay max -to [get_pins $register/D] -format end -digits 1
+}
+report_worst_slack -max -digits 1
+repair_design -slew_margin 10 -cap_margin 10
+check_moved repair_design
+repair_timing -setup -setup_margin $::env(TXRS_ECO_SETUP_MARGIN) -remap -verbose
+check_moved "setup repair"
+repair_timing -hold -hold_margin $::env(TXRS_ECO_HOLD_MARGIN) -verbose
+check_moved "hold repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 detailed_placement
+check_moved "legalizing the repair"
 foreach inst $legal {
   $inst setPlacementStatus PLACED
 }
@@ -362,7 +420,9 @@ puts $report "nets rerouted [llength [lsort -unique $touched]]"
 
 detailed_route -output_drc $::env(TXRS_ECO_DRC) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -or_seed 1 -verbose 1
+check_moved "routing"
 filler_placement $fillers
+check_moved "filling"
 global_connect
 check_placement
 foreach inst $added {

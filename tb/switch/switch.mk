@@ -2,6 +2,8 @@
 
 SWITCH := $(BUILD)/switch
 SWITCH_CORNER ?= ss
+# the monitor and report scripts, which an ECO may take from a patched copy
+SWITCH_SOURCE ?= tb/switch
 SWITCH_THREADS := 4
 SWITCH_HANDOVERS := 20
 # a run took about 4 minutes on 4 threads; one that hangs is stopped and fails
@@ -19,7 +21,7 @@ SWITCH_PLUSARGS ?=
 SWITCH_CELLS := $(SWITCH)/cells/timed_cells.v
 SWITCH_LANE := $(SWITCH_TIMING)/txrs_lane_shell.sv
 SWITCH_LANE_RTL := $(PACKAGE) $(filter-out rtl/txrs_lane.sv,$(LANE_FILES))
-SWITCH_BENCH := tb/txrs_tb_pkg.sv tb/txrs_tb.sv tb/switch/switch_monitor.sv
+SWITCH_BENCH := tb/txrs_tb_pkg.sv tb/txrs_tb.sv $(SWITCH_SOURCE)/switch_monitor.sv
 SWITCH_MACRO := macros/fakeregfile_128x64.sv
 
 .PHONY: switch switch-rtl
@@ -60,7 +62,7 @@ $(SWITCH_LANE): rtl/txrs_lane.sv $(LANE_VIEWS)/txrs_lane_$(SWITCH_CORNER).lib $(
 
 # probes and the simulator's copy of the SDF, per run, so that an edited netlist gets its own
 switch: $(SWITCH_NETLIST) $(SWITCH_TIMING)/txrs_top.sdf $(SWITCH_CELLS) $(SWITCH_LANE) $(SWITCH_LANE_RTL) $(SWITCH_BENCH) \
-  $(SWITCH_MACRO) tb/switch/clock_unit.py tb/switch/switch_report.py
+  $(SWITCH_MACRO) tb/switch/clock_unit.py $(SWITCH_SOURCE)/switch_report.py
 	mkdir -p $(SWITCH_RUN)
 	python3 tb/switch/clock_unit.py probe $(SWITCH_NETLIST) --output $(SWITCH_RUN)/probes.svh --paths $(SWITCH_RUN)/paths.json
 	python3 tb/switch/clock_unit.py sdf $(SWITCH_TIMING)/txrs_top.sdf --paths $(SWITCH_RUN)/paths.json \
@@ -69,7 +71,7 @@ switch: $(SWITCH_NETLIST) $(SWITCH_TIMING)/txrs_top.sdf $(SWITCH_CELLS) $(SWITCH
 	  $(SWITCH_CELLS) $(SWITCH_NETLIST) $(SWITCH_LANE_RTL) $(SWITCH_LANE) $(SWITCH_MACRO) $(SWITCH_BENCH) \
 	  +test=switch20 +handovers=$(SWITCH_HANDOVERS) $(SWITCH_PLUSARGS); echo "exit $$?"; } > $(SWITCH_RUN)/sim.log 2>&1
 	$(call SWITCH_ANNOTATION,$(SWITCH_RUN)/sim.log,$(SWITCH_RUN)/annotation.txt)
-	python3 tb/switch/switch_report.py $(SWITCH_RUN)/sim.log --annotation $(SWITCH_RUN)/annotation.txt \
+	python3 $(SWITCH_SOURCE)/switch_report.py $(SWITCH_RUN)/sim.log --annotation $(SWITCH_RUN)/annotation.txt \
 	  --netlist $(SWITCH_NETLIST) --database $(SWITCH_TIMING)/database.txt --parasitics $(SWITCH_TIMING)/parasitics.txt \
 	  --corner $(SWITCH_CORNER) --lane $(SWITCH_LANE) --delays $(SWITCH_RUN)/clock_delays.txt --output $(SWITCH_RUN)/report.txt
 	cat $(SWITCH_RUN)/report.txt
@@ -86,4 +88,4 @@ switch-rtl: $(SWITCH_CELLS) $(SWITCH_BENCH)
 # the result table for chip integration from the two runs of switch-corners, which are not run again here
 .PHONY: switch-table
 switch-table:
-	python3 tb/switch/switch_table.py --ss $(SWITCH)/run_ss --ff $(SWITCH)/run_ff --output $(SWITCH)/switch_test.rst
+	python3 $(SWITCH_SOURCE)/switch_table.py --ss $(SWITCH)/run_ss --ff $(SWITCH)/run_ff --output $(SWITCH)/switch_test.rst
