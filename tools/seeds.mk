@@ -28,7 +28,7 @@ SEEDS_IGNORE_fourstate :=
 
 # The frozen RTL takes a pending build-out while running only once the fill after the take carry's own read is
 # BO_DEPTH + 1, one word later than the specification, section Phase build-out, allows. With seed 4 the take of
-# bopending then comes 37 carries after the bench's bound (pending list, bench.txrs_top.bopending). ECO 1 mends it.
+# bopending then comes 37 carries after the bench's bound, as release 1.0 listed. ECO 1 mends it.
 SEEDS_FROZEN_EXPECTED_FAILS := bopending:4
 SEEDS_ECO1_EXPECTED_FAILS :=
 
