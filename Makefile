@@ -407,8 +407,13 @@ layout-check: $(LANE)/placed.def $(TOP)/placed.def
 	python3 scripts/check_cells.py --level txrs_lane --def $(LANE)/placed.def --pending signoff/pending
 	python3 scripts/check_cells.py --level txrs_top --def $(TOP)/placed.def --pending signoff/pending
 
-ci: model-test model-pullin check-test bench place early layout-check lane-route top-route equiv layout-check-routed \
-  check-exceptions
+ci: model-test model-pullin check-test ci-bench fifo-unit fifo-unit-broken place early layout-check lane-route top-route \
+  equiv layout-check-routed check-exceptions
+
+# the sign-off bench of release 1.0 and of the ECO 1 RTL side by side
+.PHONY: ci-bench eco1-bench
+ci-bench:
+	$(MAKE) --no-print-directory -j 2 bench eco1-bench
 
 # routed layouts under the names that the sign-off configurations give
 $(LANE)/final.%: $(LANE_RESULTS)/6_final.%
@@ -424,10 +429,12 @@ $(TOP)/final.def: $(TOP_FINAL)/6_final.odb flow/txrs_top/final_def.tcl
 HANDOFF := $(BUILD)/handoff
 LEVELS := txrs_lane txrs_top
 CORNERS_ALL := ss tt ff
-results_of = $(if $(filter txrs_lane,$(1)),$(LANE_RESULTS),$(TOP_FINAL))
+# the top's routed results that the views come from: release 1.0's, or an ECO's
+HANDOFF_TOP_RESULTS ?= $(TOP_FINAL)
+results_of = $(if $(filter txrs_lane,$(1)),$(LANE_RESULTS),$(HANDOFF_TOP_RESULTS))
 level_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
 
-.PHONY: odb gds lef lib netlist spef sdc handoff handoff-check clock-reports
+.PHONY: odb gds lef lib netlist spef sdc handoff handoff-views handoff-eco1 handoff-check clock-reports
 odb: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).odb)
 gds: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds)
 netlist: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v)
@@ -436,13 +443,14 @@ lef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
 lib: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)))
 sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 clock-reports: $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt
-handoff: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF)/switch_test.rst handoff-check
+handoff: handoff-views handoff-eco1
+handoff-views: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF)/switch_test.rst handoff-check
 
 $(HANDOFF)/txrs_lane/txrs_lane.%: $(LANE_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/txrs_top/txrs_top.%: $(TOP_FINAL)/6_final.%
+$(HANDOFF)/txrs_top/txrs_top.%: $(HANDOFF_TOP_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -451,7 +459,7 @@ $(HANDOFF)/txrs_lane/txrs_lane_%.spef: $(LANE_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/txrs_top/txrs_top_%.spef: $(TOP_FINAL)/6_final.spef
+$(HANDOFF)/txrs_top/txrs_top_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -726,7 +734,7 @@ eco1-switch: $(ECO1_FINAL)/6_final.odb $(ECO1)/rtl.stamp
 	-$(MAKE) --no-print-directory switch $(ECO1_SWITCH) SWITCH_CORNER=ff SWITCH_RUN=$(ECO1)/switch/run_ff
 	$(MAKE) --no-print-directory switch-table $(ECO1_SWITCH)
 
-eco1-scripts: eco1-checks eco1-equiv eco1-flat eco1-gate eco1-switch
+eco1-scripts: eco1-checks eco1-equiv eco1-flat eco1-gate eco1-switch fifo-unit fifo-unit-broken bench-seeds mutant15
 
 # the frozen start of the ECO's configuration, with the dead gates that the ECO removed
 signoff/txrs_top_eco1.frozen.toml: $(ECO1_FINAL)/5_route.odb
@@ -735,12 +743,21 @@ signoff/txrs_top_eco1.frozen.toml: $(ECO1_FINAL)/5_route.odb
 	  echo 'start = "build/txrs_top/final.def"'; \
 	  echo 'keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]'; \
 	  echo 'except = ['; \
-	  awk '/^removed /{ printf "  \"%s\",\n", $$2 }' $(ECO1_REPORTS)/eco1_changes.txt; \
+	  awk '/^(removed|swapped) /{ printf "  \"%s\",\n", $$2 }' $(ECO1_REPORTS)/eco1_changes.txt; \
 	  echo ']'; \
-	  echo 'reason = "a functional ECO on the routed 1.0 top: only the take logic of the FIFO control changes; the cells under except are the gates of the old take logic, removed once the new cone drove their net and they had no load left"'; \
+	  echo 'reason = "a functional ECO on the routed 1.0 top: the take logic of the FIFO control is replaced and two cells of the glitch-free mux change master in place; the cells under except are the gates of the old take logic, removed once the new cone drove their net and they had no load left, and the two swapped mux cells, which the clock tree holds"'; \
 	} > $@.new
 	grep -q '^  "' $@.new
 	mv $@.new $@
+
+# release 1.1: the same views of the ECO's top, with its flat timing and switch runs, in a folder of their own
+handoff-eco1: $(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.spef
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO1)/handoff HANDOFF_TOP_RESULTS=$(ECO1_FINAL) \
+	  FLAT_RUN=$(ECO1)/flat TOP_FINAL_NETLIST=$(ECO1_FINAL)/6_final.v TOP_FINAL_SPEF=$(ECO1_FINAL)/6_final.spef $(ECO1_SWITCH)
+
+# the ECO configuration's design, bench and mutant checks on the patched RTL
+eco1-bench: $(ECO1)/design.json
+	$(SIGNOFF) run signoff/txrs_top_eco1.toml --only lock,design,bench,mutants -j 7 --out $(BUILD)/signoff/bench_eco1
 
 signoff-eco1: eco1 signoff/txrs_top_eco1.frozen.toml
 	$(SIGNOFF) run signoff/txrs_top_eco1.toml -j 8 --record --out $(BUILD)/signoff/txrs_top_eco1

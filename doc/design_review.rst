@@ -93,6 +93,62 @@ Second review
 
 The readers found these parts sound: the 66-sample window covers every tap for offsets 0 to 31 and steps 0.5 to just under 1, the index rule is exact with seven-bit truncation across cycle boundaries and step updates, at most one word is consumed a cycle and the advance (16 to 32) fits six bits, the throughput is 128 samples a cycle, the port budgets leave margin, and the pin counts fit every edge.
 
+Review of ECO 1
+---------------
+
+ECO 1 takes a pending build-out at a lane-side fill of BO_DEPTH while running (specification, sections Read pipeline and pointer crossing, Phase build-out and RTL freeze). The change and the specification's new text were read by one reader who had no part in them, with the requirements, the patched RTL, the reference model and the top testbench's reference, and each case below was worked through cycle by cycle. The reader's own short simulations of the FIFO control are not part of the project's benches, and each row names the project's test that covers it, where there is one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - ID
+     - Case and finding
+     - Severity
+     - Fix, and the test or run that covers it
+   * - E1
+     - A take at exactly BO_DEPTH while running, with the host stream matched to the reads. Sound: the take carry reads the word at the old pointer, the re-seat lands on that same word, and it is read again with the realign marker, so the crossing copy never passes the read pointer. The frozen RTL never arms on this stimulus.
+     - high
+     - The patch itself. Unit testbench case 1 (fails on the frozen RTL and on the broken copy ``depth_plus_one``), top bench run ``bopending`` with seeds 1 to 20 on the ECO RTL.
+   * - E2
+     - A re-seat that moves the pointer forward by many words. Sound, but the specification did not say that the host-side fill counts the skipped words until the crossing copy has caught up, at 1 - s words a cycle.
+     - medium
+     - Specification, section Read pipeline and pointer crossing, now states it, and the FIFO table names the copy. Unit testbench case 6b and the per-cycle checks ``copy_behind_read``, ``copy_behind_write`` and ``host_fill``.
+   * - E3
+     - A take in a carry that would underflow. Sound: a take needs a fill of at least BO_DEPTH, which is at least 4, so no carry both takes and underflows.
+     - medium
+     - Specification states it. Unit testbench case 3 (an underflow while a build-out is pending) and the check ``word_read``.
+   * - E4
+     - A host or lane reset in the cycles around a take. The pointers are sound, but a take in the lane cycle in which a host reset arrives still counts in BO_COUNT and clears the NCO word count, and a reset of the read side clears the crossing copy in one step, several Gray bits at once.
+     - medium
+     - Specification, sections Phase build-out and Read pipeline and pointer crossing, now state both; the host side is held in reset by then. Unit testbench cases 6c and 6d reset the lane and host sides between takes; a reset in the take's own cycle is covered only by the review's simulation.
+   * - E5
+     - A rate switch while a take is pending. Sound: the decision is registered from one lane edge to the next, so a longer or paused lane cycle only delays it.
+     - low
+     - None needed. Top bench runs ``rateswitch`` and ``switch20`` pass on the ECO RTL with seeds 1 to 10; no run places a pending take on a switch.
+   * - E6
+     - The carry-to-read-enable path of the sixteen macros. Not touched: the read enable is still the bank's carry copy and its own readable bit. Only the take bit's logic changes, which loses a comparator and a multiplexer.
+     - medium
+     - Slack of both paths before and after, in the ECO's run record.
+   * - E7
+     - A BO_DEPTH near its maximum of 120 is never reached while running: with the host writing at its limit, the fill settles at 116 to 118 words at steps of 0.9 and 0.99 in the review's simulation, older than the ECO (the frozen RTL needs one word more).
+     - medium
+     - Not changed in ECO 1; the specification, section Phase build-out, states the limit, and it is listed in the README. The unit testbench shows it with ``+depth=116`` (case 6b cannot build the fill).
+   * - E8
+     - The NCO's word count drops its own carry in the cycle of a take, and the specification did not name the boundary at which it clears. Older than the ECO.
+     - low
+     - Specification, section NCO, now names it. No bench run checks NCO_SNAP after a build-out (listed).
+   * - E9
+     - The reference model read the realign word at the take carry itself, where the specification, the RTL and the top testbench read it at the next carry.
+     - low
+     - Model corrected; model tests ``test_underflow_passes_zero_word_and_holds_pointer`` and ``test_buildout_reseats_at_first_carry_with_depth``.
+   * - E10
+     - Text in several documents said that a re-seat onto the word that the take carry reads would send the host's copy round the whole pointer range. It cannot: at a take the read pointer goes straight to the re-seat address, which is at or after that word.
+     - low
+     - Documents corrected.
+
+The reader also found the patch's comments against the team's style, and the specification's phrase "that write pointer or a later one" looser than the RTL, which uses the same one; both were corrected.
+
 Coverage at release
 -------------------
 

@@ -311,7 +311,7 @@ Clock trees
 
 The lane clock's root is the test mux, which stands with the glitch-free mux at the east end of the strip below lane 3, beside the DAC clock pins. A trunk of four placed buffers (``BUFx12f_ASAP7_75t_SL``) runs west along the strip: one beside the mux, one at the middle of the four lanes, and one midway between each pair of lane pins, so the four ``clk_lane`` pins, at the centres of the lanes' south edges, hang at equal distances from the root. The tree builder then builds the rest from the clock ports. It takes the trunk as it stands, with the lane's own insertion behind each ``clk_lane`` pin (237 ps at the slow corner in the lane's timing model), and balances the top's registers, clock gates and FIFO macros against it, so the route to the banks, the NCO and the loop is its own and not placed by hand. Clock-tree buffers are SLVT, because an LVT tree reached 609 to 656 ps of insertion at the slow corner. Everything after the mux is shared by both rates, so the two modes differ only in the paths from the two pins to the mux. The targets are at most 120 ps of skew across the top and all lanes and at most 650 ps of insertion from the DAC pin, in both functional modes. The clk_host tree has its root at the north edge, over the middle gap, and at most 60 ps of skew over the ingress registers and the 16 write clocks. The tree builder copies no gate of the clock network, because a copy of a test mux's select gate takes ``scan_clk`` through buffers of its own and leaves skew inside its domain in shift. The glitch-free mux's clock gates hang on the DAC clock pins directly, and its select flops on one buffer from each pin, ahead of the lane tree: the tree builder otherwise balances the select flops against the lane tree, and their enables then reach the clock gates late.
 
-The glitch-free mux combines its two gated clocks in a NAND gate of their inverted copies. The requirements allow no phase at the mux output shorter than 370 ps, and half a clk_dac_a period is 370.37 ps, so the path from the clk_dac_a pin must pass a falling edge no slower than a rising one and at most 0.37 ps faster, at SS and at FF. The clk_dac_b path must pass a falling edge no slower than a rising one. The OR gate that the mux had before passed a fall 7.3 ps slower than a rise at SS on the layout of run top_15, and no flavour or size of it met the bound. Each side's clock gate, inverter and NAND input are therefore chosen together, and the flow must not resize or replace them. On the clk_dac_a side they are ``ICGx2_ASAP7_75t_SL`` (module ``clock_gate_slvt``), ``INVx3_ASAP7_75t_SL`` and pin A of ``NAND2xp5_ASAP7_75t_SL``, and on the clk_dac_b side ``ICGx1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R`` and pin B.
+The glitch-free mux combines its two gated clocks in a NAND gate of their inverted copies. The requirements allow no pulse at the mux output shorter than half a clk_dac_a period, 370.37 ps. The high phase at the mux output is half the source period plus the falling edge's delay less the rising edge's, and the low phase the reverse, so with a source of exactly even duty one phase falls short of half a period by the difference of the two delays, and the bound holds only where they are equal. Release 1.0 took the bound as 370 ps, which allows the path from the clk_dac_a pin to pass a falling edge up to 0.37 ps faster than a rising one, at SS and at FF. The clk_dac_b path must pass a falling edge no slower than a rising one. The OR gate that the mux had before passed a fall 7.3 ps slower than a rise at SS on the layout of run top_15, and no flavour or size of it met the bound. Each side's clock gate, inverter and NAND input are therefore chosen together, and the flow must not resize or replace them. On the clk_dac_a side they are ``ICGx2_ASAP7_75t_SL`` (module ``clock_gate_slvt``), ``INVx3_ASAP7_75t_SL`` and pin A of ``NAND2xp5_ASAP7_75t_SL``, and on the clk_dac_b side ``ICGx1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R`` and pin B.
 
 The candidates were timed alone by ``scripts/mux_balance.py``, one corner a session: each path from its DAC pin, driven as the constraints drive it, through its cells to the test mux and the trunk's first buffer, with the routed wires of the same nets (``eco/6_final.odb`` of the top, sha256 9ceca86fb8debba6, and its SPEF) and the delays that the rate-switch simulation takes from the SDF. Figures are those of clk_dac_a, in ps.
 
@@ -365,6 +365,8 @@ The candidates were timed alone by ``scripts/mux_balance.py``, one corner a sess
      - 370.50 / 370.24
 
 The last three meet both bounds at both corners, also without wires, and so do their clk_dac_b paths. The last is chosen for the rate-switch test. It keeps at least 0.10 ps from either bound in every case, where the first of the three keeps 0.04 ps. With every delay rounded to 1 ps, as that simulation takes it, its rise and fall come out equal at both corners, where the second is 2 ps apart at FF. Its clk_dac_b path passes a fall 0.17 ps (FF) to 0.99 ps (SS) faster than a rise. The margin needs short wires from each inverter to the NAND gate. With the routed wire of the test mux output (1.08 fF, against 0.08 fF from the clock gate to the inverter) in their place, the clk_dac_a fall came out 0.42 ps faster than the rise at SS and 0.43 ps at FF, past the bound.
+
+On the routed 1.0 top the rising and falling delays from the clk_dac_a pin to the mux output, summed from the SDF that the rate-switch test takes, are 39.13 and 38.81 ps at SS, which gives a high phase of 370.05 ps, and 21.98 and 21.86 ps at FF (370.25 ps). The NAND's pin A passes its falling edge 1.92 ps faster than its rising one at SS, the clock gate and the inverter make up most of that, and the outside driver that the constraints assume takes 0.31 ps more. ECO 1 therefore swaps the inverter for ``INVx2_ASAP7_75t_SL`` and the NAND for ``NAND2xp5_ASAP7_75t_L``, both in place, for which the timer gave a difference of 0.015 ps at SS and 0.027 ps at FF on the 1.0 wires (370.36 and 370.34 ps). That is still short of half a period by a few hundredths of a picosecond, below what the cell models resolve, and the ECO's rate-switch runs measure it (section ECO 1 figures of the run record). The clk_dac_b side keeps its cells.
 
 Measured flat across the routed top and its four lanes (release run top_31, ``make flat``), the lane clock reaches 54,978 sinks with 50.8 ps of skew and 532.4 ps of insertion at SS in the full mode (57.6 ps and 353.0 ps at FF), and 544.3 ps of insertion at SS in the reduced mode. clk_host has at most 17.2 ps of skew over its 1,166 sinks.
 
