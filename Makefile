@@ -734,7 +734,7 @@ eco1-switch: $(ECO1_FINAL)/6_final.odb $(ECO1)/rtl.stamp
 	-$(MAKE) --no-print-directory switch $(ECO1_SWITCH) SWITCH_CORNER=ff SWITCH_RUN=$(ECO1)/switch/run_ff
 	$(MAKE) --no-print-directory switch-table $(ECO1_SWITCH)
 
-eco1-scripts: eco1-checks eco1-equiv eco1-flat eco1-gate eco1-switch fifo-unit fifo-unit-broken bench-seeds mutant15
+eco1-scripts: eco1-checks eco1-paths eco1-equiv eco1-flat eco1-gate eco1-switch fifo-unit fifo-unit-broken bench-seeds mutant15
 
 # the frozen start of the ECO's configuration, with the dead gates that the ECO removed
 signoff/txrs_top_eco1.frozen.toml: $(ECO1_FINAL)/5_route.odb
@@ -769,3 +769,29 @@ mutant15:
 
 include tools/unit.mk
 include tools/seeds.mk
+
+# slack of the take bits and of the macros' read enables on the routed 1.0 top and on the ECO's, each mode and
+# corner in a session of its own
+ECO1_PATHS := $(ECO1)/paths
+ECO1_PATH_CORNERS := ss ff
+# shift mode times no D pin and no read enable
+ECO1_PATH_MODES := full reduced
+# $(call eco1_path_rule,LABEL,RESULTS,MODE,CORNER)
+define eco1_path_rule
+$(ECO1_PATHS)/$(1)_$(3)_$(4).txt: $(2)/6_final.odb $(2)/6_final.spef flow/txrs_top/eco1_paths.tcl $(TOP_SDC)
+	mkdir -p $$(@D)
+	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(2)/6_final.odb TXRS_SPEF=$(2)/6_final.spef TXRS_LIBS="$(call level_libs,txrs_top,$(4))" \
+	  TXRS_SDC=$(TXRS_CONSTRAINTS)/txrs_top/$(3).sdc TXRS_LABEL="$(1) $(3) $(4)" TXRS_REPORT=$$@.new \
+	  $(call PNR,4) flow/txrs_top/eco1_paths.tcl > $$(@:.txt=.log) 2>&1 || { tail $$(@:.txt=.log); exit 1; }
+	mv $$@.new $$@
+ECO1_PATH_REPORTS += $(ECO1_PATHS)/$(1)_$(3)_$(4).txt
+endef
+$(foreach mode,$(ECO1_PATH_MODES),$(foreach corner,$(ECO1_PATH_CORNERS),\
+  $(eval $(call eco1_path_rule,release_1_0,$(TOP_FINAL),$(mode),$(corner)))\
+  $(eval $(call eco1_path_rule,eco1,$(ECO1_FINAL),$(mode),$(corner)))))
+
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_PATHS)/paths.txt
+$(ECO1_PATHS)/paths.txt: $(ECO1_PATH_REPORTS)
+	cat $^ > $@
+	cat $@
