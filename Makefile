@@ -431,6 +431,9 @@ LEVELS := txrs_lane txrs_top
 CORNERS_ALL := ss tt ff
 # the top's routed results that the views come from: release 1.0's, or an ECO's
 HANDOFF_TOP_RESULTS ?= $(TOP_FINAL)
+# the rate-switch table, which the check requires; an ECO whose runs the table script refuses is read back
+# without it, and the check then fails on the missing table
+HANDOFF_SWITCH_TABLE ?= $(HANDOFF)/switch_test.rst
 results_of = $(if $(filter txrs_lane,$(1)),$(LANE_RESULTS),$(HANDOFF_TOP_RESULTS))
 level_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
 
@@ -444,7 +447,7 @@ lib: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNER
 sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 clock-reports: $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt
 handoff: handoff-views handoff-eco1
-handoff-views: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF)/switch_test.rst handoff-check
+handoff-views: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF_SWITCH_TABLE) handoff-check
 
 $(HANDOFF)/txrs_lane/txrs_lane.%: $(LANE_RESULTS)/6_final.%
 	mkdir -p $(@D)
@@ -541,7 +544,7 @@ $(foreach level,$(LEVELS),$(foreach pair,$(READBACK_MODE_CORNERS),\
 handoff-check: $(HANDOFF)/readback.txt
 
 $(HANDOFF)/readback.txt: $(READBACK_LOGS) $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt \
-  $(HANDOFF)/switch_test.rst scripts/check_handoff.py
+  $(HANDOFF_SWITCH_TABLE) scripts/check_handoff.py
 	python3 scripts/check_handoff.py --handoff $(HANDOFF) --logs $(READBACK) --output $@.new
 	mv $@.new $@
 
@@ -751,9 +754,12 @@ signoff/txrs_top_eco1.frozen.toml: $(ECO1_FINAL)/5_route.odb
 	mv $@.new $@
 
 # release 1.1: the same views of the ECO's top, with its flat timing and switch runs, in a folder of their own
-handoff-eco1: $(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.spef
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO1)/handoff HANDOFF_TOP_RESULTS=$(ECO1_FINAL) \
-	  FLAT_RUN=$(ECO1)/flat TOP_FINAL_NETLIST=$(ECO1_FINAL)/6_final.v TOP_FINAL_SPEF=$(ECO1_FINAL)/6_final.spef $(ECO1_SWITCH)
+ECO1_HANDOFF = HANDOFF=$(ECO1)/handoff HANDOFF_TOP_RESULTS=$(ECO1_FINAL) FLAT_RUN=$(ECO1)/flat \
+  TOP_FINAL_NETLIST=$(ECO1_FINAL)/6_final.v TOP_FINAL_SPEF=$(ECO1_FINAL)/6_final.spef $(ECO1_SWITCH)
+handoff-eco1: $(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.spef $(ECO1)/rtl.stamp
+	-$(MAKE) --no-print-directory $(ECO1)/handoff/switch_test.rst $(ECO1_HANDOFF)
+	$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF) \
+	  HANDOFF_SWITCH_TABLE=$$(test -f $(ECO1)/handoff/switch_test.rst && echo $(ECO1)/handoff/switch_test.rst)
 
 # the ECO configuration's design, bench and mutant checks on the patched RTL
 eco1-bench: $(ECO1)/design.json
