@@ -449,6 +449,16 @@ Hand-off files
      - ``make handoff-check``
      - the read-back of every file: the databases timed in each mode at each corner from the hand-off SDC and SPEF, the netlists linked, each Liberty model's pins compared with the LEF, the LEF's pins checked free of obstructions, and each GDS opened. The target fails on a missing file, a warning, negative slack or a covered pin.
 
+Release 1.1
+-----------
+
+Release 1.1 is the routed 1.0 top changed by ECO 1, with the same lanes. Its pins, pin order, outline, keep-out and clock tree are those of 1.0, and no 1.0 cell moved, so a chip built around the 1.0 abstract takes the 1.1 top unchanged. Two things change for integration:
+
+* A pending build-out is taken as soon as the lane-side fill reaches BO_DEPTH while running (specification, section Phase build-out), where 1.0 waited for one word more and, with the host stream matched to the reads, could wait without bound.
+* The glitch-free mux's clk_dac_a inverter and NAND are other cells in the same places, which bring the shortest phase at the mux output to 370.36 ps at SS and 370.34 ps at FF (from 370.05 ps at SS), within 0.03 ps of half a clk_dac_a period but still short of it.
+
+``make handoff`` writes the 1.1 views of the top into ``build/eco1/handoff`` under the same names as above, with the lane's views beside them, and reads them back. The rate-switch table is missing there, because its script refuses the ECO's runs, which miss half a period by those hundredths of a picosecond. The runs themselves are in ``build/eco1/switch``.
+
 Known limits
 ------------
 
@@ -456,7 +466,9 @@ Open items of the project's pending list:
 
 * The top's utilization is 32.6% of its placeable area (6,169 of 18,940 um2, top_32) against the specification's 62%. The die is set by the four lanes and the 3:2 outline (the specification, section Top utilization).
 * The last global route of the top left 1 track of overflow on one gcell edge, at bank 1's end of the routing channel and beside bank 2, which the detailed router cleared with 0 faults (top_32).
-* The bench's directed run ``bopending`` fails with seed 4 of seeds 1 to 10. While running, the RTL takes a pending build-out only once the fill after the carry's own read is at least BO_DEPTH + 1, one word more than the specification, section Phase build-out, gives, and the take came 37 carries later than the reference model allows. The RTL is frozen and was not changed.
+* Release 1.0 only: the bench's directed run ``bopending`` fails with seed 4 of seeds 1 to 10. While running, the 1.0 RTL takes a pending build-out only once the fill after the carry's own read is at least BO_DEPTH + 1, one word more than the specification, section Phase build-out, gives, and the take came 37 carries later than the reference allows. Release 1.1 takes it at BO_DEPTH.
+* Release 1.1: the shortest phase at the mux output is 0.01 ps (SS) and 0.03 ps (FF) short of half a clk_dac_a period, as above.
+* A BO_DEPTH above about 116 words is never reached while the lane side is running, in either release (specification, section Phase build-out).
 
 Views and checks:
 
