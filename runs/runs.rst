@@ -486,3 +486,23 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - 21,430 cells after synthesis, 32.6% of the placeable area routed
      - release_1_0.rst
+   * - eco1_01 to eco1_10
+     - txrs_top
+     - ECO 1 trials on the routed top_32 database, to routing (take bits on placement estimates: -200.9 ps at first, +12.6 ps in eco1_09)
+     - see record
+     - see record
+     - see record
+     - no overflow added
+     - 0
+     - 57 copied cells, 94 added in the end
+     - eco1.rst
+   * - eco1_s1
+     - txrs_top
+     - sign-off of eco1_10 on the ECO configuration (frozen failed on the two swapped mux cells, then passed with them listed)
+     - +27.2
+     - 0
+     - +2.2
+     - 1 track (none added)
+     - 0
+     - 20,541 cells after synthesis of the patched RTL, 94 added, 32 removed, 2 resized
+     - eco1.rst
