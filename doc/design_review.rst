@@ -147,6 +147,8 @@ ECO 1 takes a pending build-out at a lane-side fill of BO_DEPTH while running (s
      - low
      - Documents corrected.
 
+A second reading of the same change, with a testbench of the FIFO control, one bank, the host ingress and the macro model (40 seeds of 300,000 lane cycles, 30,767 takes, 2,207 of them at exactly BO_DEPTH, with lane-clock pauses and rate changes), found no fault that the ECO brings in and left these open, all of low severity: the reference model's loop (``model/loop.py``) counts the NCO carry of the cycle after a take, where the RTL and the specification drop it, so NCO_SNAP after a build-out differs from the model by one word whenever the NCO carries right after the take (the loop reloads and is unaffected); no project bench places a reset in the take's own cycle or a BO_DEPTH write between the arming and the take; and the masking of the crossing copy's multi-bit step at a lane reset was not stated, which the specification now does. That reading's testbench is not part of the project.
+
 The reader also found the patch's comments against the team's style, and the specification's phrase "that write pointer or a later one" looser than the RTL, which uses the same one; both were corrected.
 
 Coverage at release

@@ -187,6 +187,8 @@ Where requests meet
      - Each carry that finds the fill at zero passes a zero word and sets STATUS.underflow, and every other carry reads the next word as usual. The build-out is taken at the first carry at which the fill is at least BO_DEPTH. STATUS.underflow stays set until it is cleared.
    * - A write of 1 to STATUS.underflow in the cycle of a new underflow
      - The bit stays set.
+   * - A build-out request while running with BO_DEPTH above about 116
+     - The lane-side fill settles below the host-side limit by the words in flight across the pointer crossings, so such a depth may never be reached while running and the request stays pending (specification, section Phase build-out).
    * - A new step target less than 40 cycles before an apply strobe (interval cycle 768)
      - The step and its multiples are swapped in together, and only at a strobe at which the multiples of the newest target are complete. A target whose multiples are not complete in time leaves the step in use unchanged at that strobe, and it is applied at the next strobe unless a newer target replaces it first.
    * - A write of STEP_FULL or STEP_REDUCED between loop updates

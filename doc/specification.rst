@@ -114,11 +114,11 @@ The read enable of each bank comes from its own copy of the NCO carry register, 
 Read pipeline and pointer crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane side decides each cycle what the next carry does, from two registered bits that the control and each bank keep alike: "readable" (the next carry reads) and "take armed" (the next carry takes a build-out). Both are computed from the fill after this cycle's own read, which is the lane's registered copy of the write pointer minus the read pointer after this cycle's carry. A carry with "readable" set reads the word at the read pointer and steps the pointer by one. A carry with "take armed" set re-seats the pointer instead of stepping it, to the same registered write pointer that armed the take minus BO_DEPTH, and "readable" is then set, so the next carry reads at that address with the realign marker. The take carry itself reads the word at the old pointer when the lane side is running, which goes to the lanes as the last word before the re-seat, and reads nothing when the lane side is not running.
+The lane side decides each cycle what the next carry does, from two registered bits that the control and each bank keep alike: "readable" (the next carry reads) and "take armed" (the next carry takes a build-out). Both are computed from the fill after this cycle's own read, which is the lane's registered copy of the write pointer minus the read pointer after this cycle's carry. A carry with "readable" set reads the word at the read pointer and steps the pointer by one. A carry with "take armed" set re-seats the pointer instead of stepping it, to the same registered write pointer that armed the take minus the BO_DEPTH of that same cycle, and "readable" is then set, so the next carry reads at that address with the realign marker. The take carry itself reads the word at the old pointer when the lane side is running, which goes to the lanes as the last word before the re-seat, and reads nothing when the lane side is not running.
 
 The re-seat never moves the read pointer back past a word that it has passed. The take was armed from a fill of at least BO_DEPTH after the last read, and the re-seat address comes from that same write pointer, so it is at or after the word that the take carry reads. Where it equals that word (the fill that armed the take was exactly BO_DEPTH), that word is read twice: by the take carry, and again as the first word after the re-seat. A re-seat moves the pointer forward by the fill minus BO_DEPTH words, which may be several. Because BO_DEPTH is at least 4, a carry that takes always finds words, so no carry both takes and underflows.
 
-The read pointer that clk_host sees is a copy in the lane domain that steps one word a cycle towards the read pointer, only forward, and is Gray-coded for the synchronizer. Because the read pointer never moves back, the copy is never ahead of it; the read pointer never passes the lane's copy of the write pointer, which never passes the write pointer itself. So the copy changes by one Gray code a cycle at most, except when a reset of the read side clears it, and never passes the write pointer. After a forward re-seat of k words the copy closes the gap at 1 - s words a cycle, since the read pointer itself moves s words a cycle, and until it has caught up the host-side fill and ``host_ready`` count the skipped words as held. A word that the take carry reads and the re-seat lands on is not behind the copy, so the host does not overwrite it before its second read.
+The read pointer that clk_host sees is a copy in the lane domain that steps one word a cycle towards the read pointer, only forward, and is Gray-coded for the synchronizer. Because the read pointer never moves back, the copy is never ahead of it; the read pointer never passes the lane's copy of the write pointer, which never passes the write pointer itself. So the copy changes by one Gray code a cycle at most, except when a reset of the read side clears it, and never passes the write pointer. A lane reset clears the copy in one step, several bits at once, while the host side's synchronizer is not yet in reset, so a mixed code can reach the host's copy of the read pointer. It does no harm, because ``host_ready`` is low by then (section Resets) and the host side's pointers clear one edge later. After a forward re-seat of k words the copy closes the gap at 1 - s words a cycle, since the read pointer itself moves s words a cycle, and until it has caught up the host-side fill and ``host_ready`` count the skipped words as held. A word that the take carry reads and the re-seat lands on is not behind the copy, so the host does not overwrite it before its second read.
 
 NCO
 ---
