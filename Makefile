@@ -765,7 +765,7 @@ handoff-eco1: $(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.spef $(ECO1)/rtl.s
 eco1-bench: $(ECO1)/design.json
 	$(SIGNOFF) run signoff/txrs_top_eco1.toml --only lock,design,bench,mutants -j 7 --out $(BUILD)/signoff/bench_eco1
 
-signoff-eco1: eco1 signoff/txrs_top_eco1.frozen.toml
+signoff-eco1: eco1 $(ECO1)/design.json signoff/txrs_top_eco1.frozen.toml
 	$(SIGNOFF) run signoff/txrs_top_eco1.toml -j 8 --record --out $(BUILD)/signoff/txrs_top_eco1
 
 # lost reset of valid_shifted in the lane (mutant 15 of the lane's draw), proved for resets of two cycles or more
