@@ -506,3 +506,13 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - 20,541 cells after synthesis of the patched RTL, 94 added, 32 removed, 2 resized
      - eco1.rst
+   * - release 1.1
+     - txrs_top
+     - ECO 1 from a clean checkout at commit 3e96b14: sign-off and release run of the ECO's configuration (SIGNOFF PASS), hand-off of 1.1 read back but for the switch table
+     - +27.2
+     - 0
+     - +2.2
+     - 1 track (none added)
+     - 0
+     - 94 cells added, 32 removed, 2 resized, 0 moved, 203 nets rerouted
+     - release_1_1.rst
