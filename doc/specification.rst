@@ -366,7 +366,7 @@ The candidates were timed alone by ``scripts/mux_balance.py``, one corner a sess
 
 The last three meet both bounds at both corners, also without wires, and so do their clk_dac_b paths. The last is chosen for the rate-switch test. It keeps at least 0.10 ps from either bound in every case, where the first of the three keeps 0.04 ps. With every delay rounded to 1 ps, as that simulation takes it, its rise and fall come out equal at both corners, where the second is 2 ps apart at FF. Its clk_dac_b path passes a fall 0.17 ps (FF) to 0.99 ps (SS) faster than a rise. The margin needs short wires from each inverter to the NAND gate. With the routed wire of the test mux output (1.08 fF, against 0.08 fF from the clock gate to the inverter) in their place, the clk_dac_a fall came out 0.42 ps faster than the rise at SS and 0.43 ps at FF, past the bound.
 
-On the routed 1.0 top the rising and falling delays from the clk_dac_a pin to the mux output, summed from the SDF that the rate-switch test takes, are 39.13 and 38.81 ps at SS, which gives a high phase of 370.05 ps, and 21.98 and 21.86 ps at FF (370.25 ps). The NAND's pin A passes its falling edge 1.92 ps faster than its rising one at SS, the clock gate and the inverter make up most of that, and the outside driver that the constraints assume takes 0.31 ps more. ECO 1 therefore swaps the inverter for ``INVx2_ASAP7_75t_SL`` and the NAND for ``NAND2xp5_ASAP7_75t_L``, both in place, for which the timer gave a difference of 0.015 ps at SS and 0.027 ps at FF on the 1.0 wires (370.36 and 370.34 ps). That is still short of half a period by a few hundredths of a picosecond, below what the cell models resolve, and the ECO's rate-switch runs measure it (section ECO 1 figures of the run record). The clk_dac_b side keeps its cells.
+On the routed 1.0 top the rising and falling delays from the clk_dac_a pin to the mux output, summed from the SDF that the rate-switch test takes, are 39.13 and 38.81 ps at SS, which gives a high phase of 370.05 ps, and 21.98 and 21.86 ps at FF (370.25 ps). The NAND's pin A passes its falling edge 1.92 ps faster than its rising one at SS, the clock gate and the inverter make up most of that, and the outside driver that the constraints assume takes 0.31 ps more. ECO 1 therefore swaps the inverter for ``INVx2_ASAP7_75t_SL`` and the NAND for ``NAND2xp5_ASAP7_75t_L``, both in place, for which the timer gave a difference of 0.015 ps at SS and 0.027 ps at FF on the 1.0 wires (370.36 and 370.34 ps). That is still short of half a period by a few hundredths of a picosecond, below what the cell models resolve, and the ECO's rate-switch runs measured 370.36 ps at SS and 370.34 ps at FF (record of release 1.1), a miss that stays listed. The clk_dac_b side keeps its cells.
 
 Measured flat across the routed top and its four lanes (release run top_31, ``make flat``), the lane clock reaches 54,978 sinks with 50.8 ps of skew and 532.4 ps of insertion at SS in the full mode (57.6 ps and 353.0 ps at FF), and 544.3 ps of insertion at SS in the reduced mode. clk_host has at most 17.2 ps of skew over its 1,166 sinks.
 
