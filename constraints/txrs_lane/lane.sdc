@@ -1,7 +1,8 @@
 # lane clock of each mode, setup uncertainty 3% of the period
 switch -- $::txrs_lane_mode {
   full - flow {
-    set period 740.74
+    # a speed grade's constraints name their own full-rate period (specification, section Speed grade g15)
+    set period [expr {[info exists ::txrs_lane_full_period] ? $::txrs_lane_full_period : 740.74}]
     set setup_uncertainty 22.22
   }
   reduced {

@@ -16,6 +16,10 @@ array set ::txrs_setup_uncertainty {
   scan_clk  150.00
 }
 set ::txrs_hold_uncertainty 8.0
+# a speed grade's constraints set ::txrs_grade_period for the clocks whose period it changes
+if {[info exists ::txrs_grade_period]} {
+  array set ::txrs_period [array get ::txrs_grade_period]
+}
 
 # clocks of each mode
 switch -- $::txrs_mode {

@@ -8,13 +8,14 @@ switch -- $::txrs_mode {
   full - reduced - flow {
     foreach lane_clock {clk_dac_a clk_dac_b} {
       set bound(lane) $::txrs_period($lane_clock)
+      set bound(lane_host) [expr {min($::txrs_period($lane_clock), $::txrs_period(clk_host))}]
       set bound(lane_rx) [expr {min($::txrs_period($lane_clock), $::txrs_period(clk_rx))}]
 
       # Gray read pointer and lane reset into two-flop synchronizers on clk_host
-      set_max_delay $bound(host) -ignore_clock_latency -from [get_clocks $lane_clock] -to [get_clocks clk_host]
+      set_max_delay $bound(lane_host) -ignore_clock_latency -from [get_clocks $lane_clock] -to [get_clocks clk_host]
       set_false_path -hold -from [get_clocks $lane_clock] -to [get_clocks clk_host]
       # Gray write pointer and host reset into two-flop synchronizers on the lane clock
-      set_max_delay $bound(host) -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks $lane_clock]
+      set_max_delay $bound(lane_host) -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks $lane_clock]
       set_false_path -hold -from [get_clocks clk_host] -to [get_clocks $lane_clock]
 
       # snapshot request toggle into its synchronizer on clk_rx
