@@ -809,7 +809,8 @@ ECO2_REPORTS := $(TOP)/reports/asap7/txrs_top/$(ECO2_VARIANT)
 ECO2_LOGS := $(TOP)/logs/asap7/txrs_top/$(ECO2_VARIANT)
 # Instance, x and y in um, orientation. The inverter of clk_dac_a goes two rows down, west of the NAND, and the
 # clock gate of clk_dac_a four sites east, which lengthen the wire into the inverter more than the one out of it;
-# the clock gate of clk_dac_b is turned so that its output pin faces away from its inverter.
+# the clock gate of clk_dac_b is turned so that its output pin faces away from its inverter. These are the moves
+# of trial eco2t19, which make eco2-trials selects from the placement trials in eco/eco2/trials.txt.
 ECO2_MOVES ?= u_clocks.u_lane_mux.u_inv_a 317.142 1.62 MY u_clocks.u_lane_mux.u_gate_a.u_icg 319.518 2.43 MX \
   u_clocks.u_lane_mux.u_gate_b.u_icg 317.520 1.62 R0
 # instance and master, each the same cell in another threshold flavour
@@ -930,6 +931,22 @@ $(MUX_TRIM)/table.txt: $(MUX_TRIM)/eco1_ss.txt $(MUX_TRIM)/eco1_ff.txt scripts/m
 $(MUX_TRIM)/eco2.txt: $(MUX_TRIM)/eco2_ss.txt $(MUX_TRIM)/eco2_ff.txt scripts/mux_trim.py
 	python3 scripts/mux_trim.py table --ss $(MUX_TRIM)/eco2_ss.txt --ff $(MUX_TRIM)/eco2_ff.txt --output $@
 	cat $@
+
+# Placement trials of ECO 2, one a line of ECO2_TRIALS, each the ECO stage with its own moves as a flow variant
+# named after the trial. The driver selects the trial whose clk_dac_a path passes both edges alike and whose
+# clk_dac_b path passes no fall slower than a rise, at SS and FF, and fails unless its moves are ECO2_MOVES.
+# It starts every trial from ECO 1's routed top as it stands (make eco1), so that no trial rebuilds ECO 1.
+ECO2_TRIALS := eco/eco2/trials.txt
+.PHONY: eco2-trials eco2-trial
+eco2-trials:
+	python3 scripts/eco2_trials.py --trials $(ECO2_TRIALS) --moves "$(ECO2_MOVES)" --start $(ECO1_FINAL)/6_final.odb \
+	  --work $(TOP) --out $(ECO2)/trials --jobs 2 --threads 3
+
+# One trial, stopped at the extracted wires. The driver runs the stage without swaps, as the recorded trials
+# ran, and the timing takes the swaps of MUX_TRIM_CHOSEN, since a swap keeps every wire.
+eco2-trial: $(ECO2_FINAL)/5_route.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(ECO2_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(MAKE) --no-print-directory -o $(ECO2_FINAL)/6_final.odb -o $(ECO2_FINAL)/6_final.spef $(MUX_TRIM)/eco2.txt
 
 include tools/unit.mk
 include tools/seeds.mk
