@@ -20,7 +20,7 @@ TIMING_HEADER = ["parasitics", "candidate", "SS rise", "SS fall", "SS fall-rise"
                  "b SS fall-rise", "b FF fall-rise", "shortest phase"]
 COLUMNS = ["trial", "moves", "after a inverter fF", "before a inverter fF", "before b inverter fF", "a SS rise ps",
            "a FF rise ps", "a SS fall-rise ps", "a FF fall-rise ps", "b SS fall-rise ps", "b FF fall-rise ps",
-           "meets", "wall s"]
+           "route violations", "meets", "wall s"]
 
 
 class TrialError(Exception):
@@ -107,6 +107,13 @@ def read_changes(name, moves, args):
         raise TrialError(f"{name}: {path} holds moves '{moves_text(moved)}', the list '{moves_text(moves)}'")
 
 
+def route_clean(name, args):
+    path = variant(args, "reports", name) / "eco2_drc.rpt"
+    if not path.is_file():
+        raise TrialError(f"{name}: no route check {path}")
+    return path.stat().st_size == 0
+
+
 def read_loads(name, args):
     path = variant(args, "results", name) / "6_final.spef"
     if not path.is_file():
@@ -151,9 +158,9 @@ def steps(value):
     return round(value * 100)
 
 
-def meets(row):
-    """clk_dac_a passes both edges alike and clk_dac_b no fall slower than a rise, at SS and FF."""
-    return (steps(row["SS fall-rise"]) == 0 and steps(row["FF fall-rise"]) == 0
+def meets(row, clean):
+    """clk_dac_a passes both edges alike and clk_dac_b no fall slower than a rise, at SS and FF, on a clean route."""
+    return (clean and steps(row["SS fall-rise"]) == 0 and steps(row["FF fall-rise"]) == 0
             and steps(row["b SS fall-rise"]) <= 0 and steps(row["b FF fall-rise"]) <= 0)
 
 
@@ -187,7 +194,7 @@ def main():
         if not args.start.is_file():
             raise TrialError(f"no start database {args.start}; make eco1 builds it")
         digest = hashlib.sha256(args.start.read_bytes()).hexdigest()
-        print(f"eco2_trials: {len(trials)} trials on {args.start} (sha256 {digest[:16]})")
+        print(f"eco2_trials: trials {len(trials)}, start {args.start} (sha256 {digest[:16]})")
 
         # the routes, --jobs at a time
         walls = {name: "" for name in trials}
@@ -204,9 +211,9 @@ def main():
                     except TrialError as error:
                         print(f"eco2_trials: {error}")
                         failures.append(name)
-            print(f"eco2_trials: {len(trials)} trials in {time.monotonic() - began:.0f} s")
+            print(f"eco2_trials: all trials routed and timed in {time.monotonic() - began:.0f} s")
             if failures:
-                raise TrialError(f"{len(failures)} trials failed: {' '.join(sorted(failures))}")
+                raise TrialError(f"trials that failed: {' '.join(sorted(failures))}")
 
         # figures of each trial
         rows = []
@@ -215,21 +222,23 @@ def main():
             read_changes(name, moves, args)
             loads = read_loads(name, args)
             row = read_timing(name, args)
-            ok = meets(row)
+            clean = route_clean(name, args)
+            ok = meets(row, clean)
             if ok:
                 passing.append((steps(row["SS rise"]), steps(row["FF rise"]), name))
             rows.append([name, moves_text(moves)] + [f"{load:.3f}" for load in loads] +
                         [f"{row['SS rise']:.2f}", f"{row['FF rise']:.2f}"] +
                         [f"{row[key]:+.2f}" for key in ("SS fall-rise", "FF fall-rise", "b SS fall-rise",
-                                                        "b FF fall-rise")] + ["yes" if ok else "no", walls[name]])
+                                                        "b FF fall-rise")] +
+                        ["none" if clean else "some", "yes" if ok else "no", walls[name]])
         write_tables(rows, args, f"Placement trials on {args.start} (sha256 {digest[:16]}), from {args.trials}")
         print(f"eco2_trials: table in {args.out / 'trials.rst'} and {args.out / 'trials.csv'}")
 
         # the trial that meets both bounds with the shortest clk_dac_a path, the first listed of equal ones
         if not passing:
-            raise TrialError("no trial meets the bounds of both paths")
+            raise TrialError("no trial meets the bounds of both paths on a clean route")
         chosen = min(passing, key=lambda item: item[:2])[2]
-        print(f"eco2_trials: {len(passing)} trials meet both bounds: {' '.join(item[2] for item in passing)}")
+        print(f"eco2_trials: trials that meet both bounds: {' '.join(item[2] for item in passing)}")
         print(f"eco2_trials: {chosen} selected")
         print(f"ECO2_MOVES = {moves_text(trials[chosen])}")
         if trials[chosen] != wanted:
