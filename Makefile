@@ -933,6 +933,7 @@ $(MUX_TRIM)/eco2.txt: $(MUX_TRIM)/eco2_ss.txt $(MUX_TRIM)/eco2_ff.txt scripts/mu
 
 include tools/unit.mk
 include tools/seeds.mk
+include tools/g15_bench.mk
 include flow/power/power.mk
 
 # slack of the take bits and of the macros' read enables on the routed 1.0 top and on the ECO's, each mode and
