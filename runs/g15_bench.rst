@@ -124,6 +124,11 @@ At this step the host supplies only 0.00017 words/ns more than the lanes read, s
 * 0.93322 (0xEEE7_8183), the nominal figure, with seeds 1 to 6: the simulated lanes outrun the host, the largest FIFO_FILL read falls to 115, the take is missed as well and 7,862 lane cycles of output differ.
 * 0.91945 (0xEB61_476A), 0.02 words/ns below the host's supply, the margin that ``slow_host_stalls`` keeps, with seeds 1 to 10: bomax passed with every seed. ``MAX_DEPTH`` is 116 there too, since ten cycles still carry 9 or 10 times. It leaves the grade's largest step untested, so it is not in the patch.
 
+Checks of the targets
+---------------------
+
+Each check that the targets add was seen to fail. ``make g15-tb`` with a copy of the patch whose second hunk header was moved by three lines stopped on ``Hunk #2 succeeded at 253 (offset 3 lines)``, and with a removed line that the bench does not hold on ``Hunk #2 FAILED at 253``. ``make g15-bench-unpatched`` at ``G15_PERIOD=0.74074`` stopped with ``SEEDS FAIL: 24 passed, 0 failed``, every run being an expected failure that passed, and with a run stopped by a 1 s time-out it stopped on ``no verdict of the bench``.
+
 Weaknesses and what was not run
 -------------------------------
 
