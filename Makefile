@@ -950,6 +950,7 @@ eco2-trial: $(ECO2_FINAL)/5_route.odb
 
 include tools/unit.mk
 include tools/seeds.mk
+include tools/g15_bench.mk
 include flow/power/power.mk
 include flow/g15/g15.mk
 
