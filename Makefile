@@ -58,6 +58,11 @@ model-test:
 model-pullin:
 	python3 -m model.pullin --jobs 8
 
+# the same runs with the speed grade g15's lane clocks and gain table
+.PHONY: model-pullin-g15
+model-pullin-g15:
+	python3 -m model.pullin --grade g15 --jobs 4
+
 bench:
 	$(SIGNOFF) run signoff/txrs_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
 	$(SIGNOFF) run signoff/txrs_lane.toml --only coverage -j 8 --out $(BUILD)/signoff/bench_lane

@@ -40,5 +40,11 @@ LOCK_COUNT_RESET = 16
 P_GAIN_LIFT = 40
 I_GAIN_LIFT = 24
 
-LANE_CLOCK_HZ = {"full": 1.35e9, "reduced": 1.08e9}
+# lane clocks of each speed grade, by rate
+GRADES = {
+    "release": {"full": 1.35e9, "reduced": 1.08e9},
+    "g15": {"full": 1.5e9, "reduced": 1.08e9},
+}
+LANE_CLOCK_HZ = GRADES["release"]
+HOST_CLOCK_HZ = 1.4e9
 RATES = ("full", "reduced")

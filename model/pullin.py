@@ -11,6 +11,7 @@ import argparse
 import sys
 from concurrent.futures import ProcessPoolExecutor
 from dataclasses import dataclass
+from functools import partial
 from pathlib import Path
 
 if __package__ in (None, ""):
@@ -18,8 +19,8 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from .loop import E_MAX, E_MIN, I_MAX, I_MIN, MASK32, LoopConfig, Receiver
-from .params import (INTERVAL, LANE_CLOCK_HZ, Q_LIMIT, RATES, STEP_MAX,
-                     STEP_MIN, WINDUP_LIMIT)
+from .params import (GRADES, INTERVAL, Q_LIMIT, RATES, STEP_MAX, STEP_MIN,
+                     WINDUP_LIMIT)
 
 TAIL = 1024
 
@@ -59,7 +60,7 @@ class PullInResult:
 
 
 def pull_in(cfg, rate, ppb, max_updates, fast=True, start=0x1234_5678,
-            close_at=1, stop_after_lock=64):
+            close_at=1, stop_after_lock=64, grade="release"):
     s_nom = cfg.nominal
     mp, sp = cfg.gains.p_mantissa, cfg.gains.p_shift
     mi, si = cfg.gains.i_mantissa, cfg.gains.i_shift
@@ -207,7 +208,7 @@ def pull_in(cfg, rate, ppb, max_updates, fast=True, start=0x1234_5678,
     mean_step = sum(tail) / len(tail) if tail else float(current)
     ppm = (mean_step / s_nom / want - 1.0) * 1e6
     needed = round(ppb * 1e-9 * 2 ** 32)
-    seconds = u * INTERVAL / LANE_CLOCK_HZ[rate]
+    seconds = u * INTERVAL / GRADES[grade][rate]
     return PullInResult(rate, ppb, u, lock_update, max_error, max_change,
                         saturated, q, needed, ppm, skipped, seconds,
                         (error, integ, prev, q, position, r_num, run))
@@ -258,12 +259,12 @@ def _block_holds(k, c0, slope, scale, kp, ki, integ, low, high, thresh,
 CASES = [(rate, hz, ppm) for hz in (1, 10) for rate in RATES for ppm in (100, -100)]
 
 
-def run_case(case, max_seconds=600.0):
+def run_case(case, max_seconds=600.0, grade="release"):
     from .analysis import table_gains
     rate, hz, ppm = case
-    cfg = LoopConfig(gains=table_gains(rate, hz))
-    limit = int(max_seconds * LANE_CLOCK_HZ[rate] / INTERVAL)
-    return hz, pull_in(cfg, rate, ppm * 1000, limit)
+    cfg = LoopConfig(gains=table_gains(rate, hz, grade))
+    limit = int(max_seconds * GRADES[grade][rate] / INTERVAL)
+    return hz, pull_in(cfg, rate, ppm * 1000, limit, grade=grade)
 
 
 def failures(hz, result):
@@ -286,12 +287,17 @@ def failures(hz, result):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="pull-in at 1 and 10 Hz, both rates, +-100 ppm")
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--grade", choices=sorted(GRADES), default="release")
     args = parser.parse_args(argv)
+    clocks = GRADES[args.grade]
+    if args.grade != "release":
+        print(f"grade {args.grade}: " + ", ".join(f"{rate} {clocks[rate] / 1e9:.3f} GHz"
+                                                  for rate in RATES))
     faults = []
     with ProcessPoolExecutor(max_workers=args.jobs) as pool:
-        for hz, r in pool.map(run_case, CASES):
+        for hz, r in pool.map(partial(run_case, grade=args.grade), CASES):
             print(f"{r.rate:8s} {hz:2d} Hz {r.ppb / 1000:+5.0f} ppm: lock at update {r.lock_update}"
-                  f" ({r.lock_update * INTERVAL / LANE_CLOCK_HZ[r.rate]:.2f} s),"
+                  f" ({r.lock_update * INTERVAL / clocks[r.rate]:.2f} s),"
                   f" ran {r.updates} updates ({r.loop_seconds:.2f} s),"
                   f" max |E| {r.max_abs_error / 65536:.0f} samples,"
                   f" Q {r.final_q} (needed {r.needed_q}), error {r.final_ppm_error:+.5f} ppm,"
