@@ -2,8 +2,10 @@ from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 from model.analysis import Entry, check_entry, gain_table, gains_response, rst_table
+from model.buildout import (corrected, depth_steps, round_trip_cycles, step_limit,
+                            step_word, take_fill)
 from model.loop import LoopConfig
-from model.params import GRADES, INTERVAL
+from model.params import GRADES, INTERVAL, STEP_MAX
 from model.pullin import failures, pull_in
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -61,3 +63,36 @@ def test_g15_pull_in():
         assert result.max_abs_error > 40_000 << 16
         assert result.loop_seconds == result.updates * INTERVAL / G15_FULL_HZ
 
+
+def test_round_trip_cycles():
+    assert round_trip_cycles(GRADES["release"]["full"]) == 9
+    assert round_trip_cycles(GRADES["release"]["reduced"]) == 8
+    assert round_trip_cycles(G15_FULL_HZ) == 10
+
+
+def depth_column(lane_hz):
+    cycles = round_trip_cycles(lane_hz)
+    return [take_fill(step, cycles).fill for _, step in depth_steps()]
+
+
+def test_release_depth_columns_match_specification():
+    assert depth_column(GRADES["release"]["full"]) == [120, 120, 120, 119, 117, 117, 116]
+    assert depth_column(GRADES["release"]["reduced"]) == [120, 120, 120, 119, 118, 118, 117]
+
+
+def test_g15_depth_column():
+    assert depth_column(G15_FULL_HZ) == [120, 120, 119, 118, 116, 116, 115]
+    steps = dict(depth_steps())
+    at_reset = take_fill(steps["0.9"], 10)
+    assert at_reset.bound == 117 and at_reset.share == 2.0 ** -30
+    assert take_fill(steps["0.9"] + 1, 10).bound == 116
+    assert take_fill(steps["0.9"] - 1000, 10).fill == 117
+
+
+def test_step_limit():
+    limit = step_limit(G15_FULL_HZ)
+    ceiling = (14 << 32) // 15
+    assert limit == 0xEEE777B3
+    assert corrected(limit) <= ceiling < corrected(limit + 1)
+    assert corrected(step_word("0.93322")) > ceiling
+    assert step_limit(GRADES["release"]["full"]) == STEP_MAX
