@@ -125,6 +125,15 @@ proc is_kept_register { master } {
   return [expr { [regexp {^(ICG|DHL|DLL)} $name] || ([regexp {^(DFF|SDF)} $name] && ![string match *_L $name]) }]
 }
 
+# An earlier ECO leaves its own dont_touch marks in the database: every mark is cleared, and this ECO's kept
+# cells and nets are marked anew.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 # cells and nets kept out of the repair
 set kept_cells {}
 set kept_nets {}
@@ -201,10 +210,16 @@ puts [format "$tag: before, worst setup %.2f ps, worst hold %.2f ps" \
 set_opt_config -area_per_period $::env(TXRS_ECO_AREA_PER_PERIOD)
 set options [list -rounds $::env(TXRS_ECO_ROUNDS) -setup_margin $::env(TXRS_ECO_SETUP_MARGIN) \
   -hold_margin $::env(TXRS_ECO_HOLD_MARGIN) -extract_args $extract \
-  -repair_args {-skip_remap -skip_cell_moves -skip_last_gasp -copy_registers off} \
+  -repair_args $::env(TXRS_ECO_REPAIR_ARGS) \
   -route_args [list -droute_end_iter 64 -or_seed 1 -output_drc $::env(TXRS_ECO_DRC)]]
 if { $::env(TXRS_ECO_STEP) eq "setup" } {
   lappend options -skip_hold
+}
+if { $::env(TXRS_ECO_MORE_ROUNDS) } {
+  lappend options -more_rounds
+}
+if { [info exists ::env(TXRS_ECO_EXTRA)] } {
+  lappend options {*}$::env(TXRS_ECO_EXTRA)
 }
 repair_routed_timing {*}$options
 puts [format "$tag: after, worst setup %.2f ps, worst hold %.2f ps" \

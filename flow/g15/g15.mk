@@ -48,6 +48,10 @@ G15_SETUP_MARGIN ?= 3
 G15_HOLD_MARGIN ?= 3
 G15_AREA_PER_PERIOD ?= 30
 G15_ROUNDS ?= 3
+G15_MORE_ROUNDS ?= 0
+# no logic is rebuilt (the frozen start keeps the logic), no register is copied, and the clock tree is not
+# changed at the end of a narrow miss
+G15_REPAIR_ARGS ?= -skip_remap -skip_cell_moves -skip_last_gasp -copy_registers off
 # registers stay LVT, as the flow maps them
 G15_DONT_USE := $(addprefix */,$(FLOW_DONT_USE) $(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt)))
 # $(call g15_eco,STEP,CORNERS,ODB,OUTPUT,LOG,SDC,KEEP,REPORT,DRC,ROUTE_TCL,LAYERS,BLOCK_LEF)
@@ -56,7 +60,8 @@ define g15_eco
 	  TXRS_SDC=$(6) TXRS_ECO_KEEP="$(7)" TXRS_ECO_REPORT=$(8) TXRS_ECO_DRC=$(9) TXRS_ECO_ROUTE_TCL=$(10) $(11) \
 	  TXRS_ECO_SETUP_MARGIN=$(G15_SETUP_MARGIN) TXRS_ECO_HOLD_MARGIN=$(G15_HOLD_MARGIN) \
 	  TXRS_ECO_AREA_PER_PERIOD=$(G15_AREA_PER_PERIOD) TXRS_ECO_ROUNDS=$(G15_ROUNDS) TXRS_ECO_DONT_USE="$(G15_DONT_USE)" \
-	  TXRS_ECO_BLOCK_LEF=$(12) TXRS_ECO_BLOCK_MASTER=txrs_lane \
+	  TXRS_ECO_BLOCK_LEF=$(12) TXRS_ECO_BLOCK_MASTER=txrs_lane TXRS_ECO_REPAIR_ARGS="$(G15_REPAIR_ARGS)" \
+	  TXRS_ECO_MORE_ROUNDS=$(G15_MORE_ROUNDS) \
 	  $(call PNR,$(G15_THREADS)) flow/common/timing_eco.tcl > $(5) 2>&1 || { tail $(5); exit 1; }
 	grep 'txrs timing_eco' $(5)
 endef
@@ -107,8 +112,10 @@ g15-lane: $(G15_LANE)/final.def $(G15_LANE)/final.gds $(G15_LANE_VIEWS)/txrs_lan
 # the violation classes after the lane's ECO
 $(eval $(call g15_classes,lane_eco,$(G15_LANE_FINAL)/6_final.odb,$(G15_LANE_FINAL)/6_final.spef,txrs_lane,))
 
-# step 2, the top: the timing ECO on ECO 2's routed top, timed with the grade's lane views, in two sessions (setup
-# at SS, then hold at FF, since the mux's generated clocks take one corner's latency a session). The lanes first
+# step 2, the top: the timing ECO on ECO 2's routed top, timed with the grade's lane views, in two sessions: setup
+# at SS alone, where the mux's generated clocks take that corner's latency, then hold at FF with SS loaded too, so
+# that hold buffers take no setup slack (a session with FF alone put 264 ps on the scan inputs' paths), in the full-rate
+# sign-off mode: the flow's constraints leave scan free, and their scan_clk crossing bounds are not met by design. The lanes first
 # take the grade's lane abstract, and top wires that break a rule against it are routed again. The glitch-free
 # mux's cells and wires are kept out of every change.
 G15_TOP := $(G15)/top
@@ -127,11 +134,11 @@ $(G15_TOP)/txrs_lane_g15.lef: $(G15_LANE_VIEWS)/txrs_lane.lef
 $(G15_TOP)/eco_setup.odb: $(ECO2_FINAL)/6_final.odb $(G15_TOP)/txrs_lane_g15.lef $(G15_LANE_VIEWS)/txrs_lane_ss.lib \
   flow/common/timing_eco.tcl flow/txrs_top/route.tcl $(TOP_SDC) $(G15_TOP_SDC)
 	mkdir -p $(@D) $(G15_TOP_LOGS) $(G15_TOP_REPORTS)
-	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/constraints/txrs_top_g15/flow.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef)
+	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef)
 
-$(G15_TOP_FINAL)/5_route.odb: $(G15_TOP)/eco_setup.odb $(G15_LANE_VIEWS)/txrs_lane_ff.lib
+$(G15_TOP_FINAL)/5_route.odb: $(G15_TOP)/eco_setup.odb $(G15_LANE_VIEWS)/txrs_lane_ff.lib flow/g15/g15.mk
 	mkdir -p $(@D)
-	$(call g15_eco,hold,$(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/constraints/txrs_top_g15/flow.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,)
+	$(call g15_eco,hold,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)) $(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,)
 
 # the changes of both sessions against ECO 2's top
 $(G15_TOP_REPORTS)/eco_changes.txt: $(G15_TOP_FINAL)/5_route.odb scripts/g15_changes.py
