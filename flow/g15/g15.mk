@@ -7,6 +7,9 @@ G15_LANE_SDC := $(wildcard constraints/txrs_lane_g15/*.sdc)
 G15_TOP_SDC := $(wildcard constraints/txrs_top_g15/*.sdc)
 G15_MODES := full reduced shift
 G15_THREADS := 8
+# the top's sessions, with six rounds and the further rounds of -more_rounds
+G15_TOP_THREADS := 4
+G15_TOP_ROUNDS := 6
 
 # Violation classes: every endpoint that misses setup (SS) or hold (FF) at the grade's constraints, on a routed
 # database with its extracted wires, one mode and corner a session.
@@ -49,20 +52,24 @@ G15_HOLD_MARGIN ?= 3
 G15_AREA_PER_PERIOD ?= 30
 G15_ROUNDS ?= 3
 G15_MORE_ROUNDS ?= 0
+# Rounds for any gain: on the top, with six rounds and the further ones, rounds 3 and 4 gained 0.7 and 4.9 ps
+# that three rounds end without (setup at -9.0 ps against -14.0 ps by the session's own extraction). The clock
+# tree's cells and nets stay kept.
+G15_ECO_EXTRA ?= -all_gains
 # no logic is rebuilt (the frozen start keeps the logic), no register is copied, and the clock tree is not
 # changed at the end of a narrow miss
 G15_REPAIR_ARGS ?= -skip_remap -skip_cell_moves -skip_last_gasp -copy_registers off
 # registers stay LVT, as the flow maps them
 G15_DONT_USE := $(addprefix */,$(FLOW_DONT_USE) $(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt)))
-# $(call g15_eco,STEP,CORNERS,ODB,OUTPUT,LOG,SDC,KEEP,REPORT,DRC,ROUTE_TCL,LAYERS,BLOCK_LEF)
+# $(call g15_eco,STEP,CORNERS,ODB,OUTPUT,LOG,SDC,KEEP,REPORT,DRC,ROUTE_TCL,LAYERS,BLOCK_LEF,,THREADS,ROUNDS,MORE_ROUNDS)
 define g15_eco
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ECO_STEP=$(1) TXRS_ECO_CORNERS="$(2)" TXRS_ODB=$(3) TXRS_ECO_ODB=$(4) \
 	  TXRS_SDC=$(6) TXRS_ECO_KEEP="$(7)" TXRS_ECO_REPORT=$(8) TXRS_ECO_DRC=$(9) TXRS_ECO_ROUTE_TCL=$(10) $(11) \
 	  TXRS_ECO_SETUP_MARGIN=$(G15_SETUP_MARGIN) TXRS_ECO_HOLD_MARGIN=$(G15_HOLD_MARGIN) \
-	  TXRS_ECO_AREA_PER_PERIOD=$(G15_AREA_PER_PERIOD) TXRS_ECO_ROUNDS=$(G15_ROUNDS) TXRS_ECO_DONT_USE="$(G15_DONT_USE)" \
+	  TXRS_ECO_AREA_PER_PERIOD=$(G15_AREA_PER_PERIOD) TXRS_ECO_ROUNDS=$(or $(15),$(G15_ROUNDS)) TXRS_ECO_DONT_USE="$(G15_DONT_USE)" \
 	  TXRS_ECO_BLOCK_LEF=$(12) TXRS_ECO_BLOCK_MASTER=txrs_lane TXRS_ECO_REPAIR_ARGS="$(G15_REPAIR_ARGS)" \
-	  TXRS_ECO_MORE_ROUNDS=$(G15_MORE_ROUNDS) \
-	  $(call PNR,$(G15_THREADS)) flow/common/timing_eco.tcl > $(5) 2>&1 || { tail $(5); exit 1; }
+	  TXRS_ECO_MORE_ROUNDS=$(or $(16),$(G15_MORE_ROUNDS)) TXRS_ECO_EXTRA="$(G15_ECO_EXTRA)" \
+	  $(call PNR,$(or $(14),$(G15_THREADS))) flow/common/timing_eco.tcl > $(5) 2>&1 || { tail $(5); exit 1; }
 	grep 'txrs timing_eco' $(5)
 endef
 g15_corner = $(1) {$(call corner_libs,$(1)) $(2)}
@@ -134,11 +141,11 @@ $(G15_TOP)/txrs_lane_g15.lef: $(G15_LANE_VIEWS)/txrs_lane.lef
 $(G15_TOP)/eco_setup.odb: $(ECO2_FINAL)/6_final.odb $(G15_TOP)/txrs_lane_g15.lef $(G15_LANE_VIEWS)/txrs_lane_ss.lib \
   flow/common/timing_eco.tcl flow/txrs_top/route.tcl $(TOP_SDC) $(G15_TOP_SDC)
 	mkdir -p $(@D) $(G15_TOP_LOGS) $(G15_TOP_REPORTS)
-	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef)
+	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1)
 
 $(G15_TOP_FINAL)/5_route.odb: $(G15_TOP)/eco_setup.odb $(G15_LANE_VIEWS)/txrs_lane_ff.lib flow/g15/g15.mk
 	mkdir -p $(@D)
-	$(call g15_eco,hold,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)) $(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,)
+	$(call g15_eco,hold,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)) $(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1)
 
 # the changes of both sessions against ECO 2's top
 $(G15_TOP_REPORTS)/eco_changes.txt: $(G15_TOP_FINAL)/5_route.odb scripts/g15_changes.py
