@@ -31,23 +31,77 @@ $(G15_BENCH_FILES) $(G15)/tb/bench.f: $(G15)/tb.stamp
 # seed set g15: every run with the seeds of set eco2 on the ECO 2 RTL
 # seeds_rules takes the bench from SEEDS_BENCH when it is called, so the copies stand in for it in this call only.
 SEEDS_G15_RUNS := $(SEEDS_ECO2_RUNS)
-# Listed misses, both seen with every seed (runs/g15_bench.rst).
-# resets: rst_dac_n falls in a high phase of clk_dac_b at reduced rate, and the lane clock's next low phase is cut
-# to 48 ps by the rise of clk_dac_a. The bench samples on clk_dac_a's falling edges from the reset on, so it never
-# sees the lane cycle of the last clk_dac_b edge, and two cycles of the old stream read as neither old nor zero.
-# bomax: at the largest full-rate step the host outruns the reads by 0.00017 words/ns only, so it reaches its
-# limit too seldom for the take at BO_DEPTH 116 within the bench's 3,000 lane cycles (it came after 7,646).
-SEEDS_G15_EXPECTED_FAILS := resets:1-10 bomax:1-10
+
+# listed misses (runs/g15_bench.rst)
+# resets: rst_dac_n falls at 4,699.571 ns while clk_dac_b is high at reduced rate. The bench samples on clk_dac_a
+# from the reset on, so it drops the sample of clk_dac_b's fall 10 ps later, and the next two lane cycles read as
+# neither the old stream nor zero. The fault is in the locked bench's sampler, not in the lane.
+# bomax: at the largest full-rate step the host outruns the reads by 0.00017 words/ns, and at the clk_host phases
+# of these seeds the fill does not reach BO_DEPTH 116 within the bench's wait of 3,000 lane cycles.
+G15_MISSES := resets bomax
+G15_MISS_SEEDS_resets := 1 2 3 4 5 6 7 8 9 10
+G15_MISS_SEEDS_bomax := 1 4 6 7 9
+SEEDS_G15_EXPECTED_FAILS := $(foreach run,$(G15_MISSES),$(addprefix $(run):,$(G15_MISS_SEEDS_$(run))))
+
+# Each listed seed must end with exactly these failure lines, joined by ~ in the order of the log, so that any
+# other failure, a time-out or a crash fails the campaign.
+G15_RESETS_LINE := output neither the old stream nor zero after a reset at lane cycle
+G15_MISS_resets := $(G15_RESETS_LINE) 5942~$(G15_RESETS_LINE) 5943~BENCH FAIL 2 lane cycles of DAC output \
+  differ from the reference~BENCH FAIL 1 failures in run resets~
+G15_BOMAX_WAIT := BENCH FAIL STATUS\.build-out pending still set \(t=7361\.571 ns\)~BENCH FAIL BO_COUNT: got \
+  0x00000002, expected 0x00000003 \(t=7373\.571 ns\)~
+G15_BOMAX_REALIGN := BENCH FAIL realign word read by carry [0-9]+, not by the one after the take at carry [0-9]+~
+G15_BOMAX_RESEAT := BENCH FAIL re-seat at host word [0-9]+, outside the written pointer minus BO_DEPTH \([0-9]+ \
+  to [0-9]+\)~
+G15_MISS_bomax := $(G15_BOMAX_WAIT)($(G15_BOMAX_RESEAT)BENCH FAIL 3|$(G15_BOMAX_REALIGN)$(G15_BOMAX_RESEAT)BENCH \
+  FAIL 4) failures in run bomax~
+G15_FAULT_LINES := ^(BENCH FAIL |  output neither |  mismatch: )
+
+# The seeds must still move the take of a pending build-out, which they do through the host's clock phase and
+# start, so each of these runs must take it in more than one NCO cycle over its seeds.
+G15_VARIED_RUNS := bopending merged
+
+# $(call g15_check,LOGS)
+define g15_check
+	@status=0; \
+	$(foreach run,$(G15_MISSES),for seed in $(G15_MISS_SEEDS_$(run)); do \
+	  log=$(1)/$(run)/seed_$$seed.log; \
+	  if [ ! -f $$log ]; then echo "$(run) seed $$seed: no log $$log"; status=1; continue; fi; \
+	  lines=$$(grep -E '$(G15_FAULT_LINES)' $$log | sed 's/^  //' | tr '\n' '~'); \
+	  if printf '%s\n' "$$lines" | grep -qxE '$(G15_MISS_$(run))'; then \
+	    echo "$(run) seed $$seed: the listed failure"; \
+	  else \
+	    echo "$(run) seed $$seed: not the listed failure: $$lines"; status=1; \
+	  fi; \
+	done;) \
+	for run in $(G15_VARIED_RUNS); do \
+	  seeds=$$(ls $(1)/$$run/seed_*.log 2>/dev/null | wc -l); \
+	  cycles=$$(sed -n 's/^  build-out pending from .* in NCO cycle \([0-9]*\)$$/\1/p' $(1)/$$run/seed_*.log 2>/dev/null); \
+	  takes=$$(printf '%s\n' $$cycles | grep -c .); \
+	  distinct=$$(printf '%s\n' $$cycles | sort -un | grep -c .); \
+	  echo "$$run: $$takes takes over $$seeds seeds in $$distinct NCO cycles ($$(printf '%s\n' $$cycles | sort -un | tr '\n' ' ' | sed 's/ $$//'))"; \
+	  if [ $$seeds -eq 0 ] || [ $$takes -ne $$seeds ] || [ $$distinct -lt 2 ]; then \
+	    echo "$$run: the seeds do not move the take"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
 
 SEEDS_RELEASED_BENCH := $(SEEDS_BENCH)
 SEEDS_BENCH := $(G15_BENCH_FILES)
 $(eval $(call seeds_rules,g15,$(ECO2_TOP_RTL),$(ECO2)/rtl.stamp tools/g15_bench.mk))
 SEEDS_BENCH := $(SEEDS_RELEASED_BENCH)
 
-.PHONY: bench-seeds-g15
+.PHONY: bench-seeds-g15 g15-check
 bench-seeds-g15: SEEDS_PERIOD := $(G15_PERIOD)
 bench-seeds-g15: $(call seeds_needs_$(SEEDS_MODE),g15) scripts/bench_seeds.py
 	$(call seeds_run,g15,$(SEEDS_G15_RUNS),$(SEEDS_G15_EXPECTED_FAILS))
+	$(call g15_check,$(SEEDS)/g15/$(SEEDS_MODE)/logs)
+
+# the same checks again on the logs of the last campaign, or on other logs
+G15_LOGS ?= $(SEEDS)/g15/$(SEEDS_MODE)/logs
+g15-check:
+	$(call g15_check,$(G15_LOGS))
 
 # The released bench on the ECO 2 RTL at the grade's period, where the runs below must fail. workload fails with
 # about every other seed and passes with seed 3. Each failing run must end in the bench's own verdict, so a
