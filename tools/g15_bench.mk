@@ -80,7 +80,9 @@ define g15_check
 	  takes=$$(printf '%s\n' $$cycles | grep -c .); \
 	  distinct=$$(printf '%s\n' $$cycles | sort -un | grep -c .); \
 	  echo "$$run: $$takes takes over $$seeds seeds in $$distinct NCO cycles ($$(printf '%s\n' $$cycles | sort -un | tr '\n' ' ' | sed 's/ $$//'))"; \
-	  if [ $$seeds -eq 0 ] || [ $$takes -ne $$seeds ] || [ $$distinct -lt 2 ]; then \
+	  if [ $$seeds -eq 0 ] || [ $$takes -ne $$seeds ]; then \
+	    echo "$$run: a take in $$takes of $$seeds logs"; status=1; \
+	  elif [ $$distinct -lt 2 ]; then \
 	    echo "$$run: the seeds do not move the take"; status=1; \
 	  fi; \
 	done; \
