@@ -187,7 +187,14 @@ foreach name $kept_nets {
   }
 }
 
-# Fillers are laid again by the flow's fill stage after the ECO.
+# Fillers are taken out for the repair and laid again after it.
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers } {
+    lappend fillers [$master getName]
+  }
+}
 remove_fillers
 set_dont_use [get_lib_cells $::env(TXRS_ECO_DONT_USE)]
 # The kept cells are also locked, so that legalizing new and resized cells moves none of them: the clock tree's
@@ -227,6 +234,13 @@ puts [format "$tag: after, worst setup %.2f ps, worst hold %.2f ps" \
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+if { [llength $fillers] == 0 } {
+  error "$tag: the start has no fillers to lay again"
+}
+filler_placement $fillers
+global_connect
+check_placement
 
 # what changed, against the start
 set report [open $::env(TXRS_ECO_REPORT) w]
