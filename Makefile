@@ -452,6 +452,9 @@ CORNERS_ALL := ss tt ff
 HANDOFF_TOP_RESULTS ?= $(TOP_FINAL)
 # the pending row under which a miss of the rate-switch test stands, which the check requires for a MISS table
 HANDOFF_SWITCH_PENDING ?= switch.txrs_top.phase
+# a speed grade's views come from its constraints (constraints/LEVEL_GRADE) and its clk_dac_a period
+HANDOFF_GRADE ?=
+HANDOFF_PERIOD ?= 740.74
 results_of = $(if $(filter txrs_lane,$(1)),$(LANE_RESULTS),$(HANDOFF_TOP_RESULTS))
 level_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
 
@@ -499,7 +502,7 @@ $(HANDOFF_VIEWS)/$(1)/$(2)_$(3)/$(1)_$(3).lib: $(call results_of,$(1))/6_final.o
   flow/common/abstract.tcl $(if $(filter txrs_top,$(1)),$(TOP_SDC),$(LANE_SDC))
 	mkdir -p $$(@D)
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(1))/6_final.odb TXRS_SPEF=$(call results_of,$(1))/6_final.spef \
-	  TXRS_CORNER=$(3) TXRS_LIBS="$(call level_libs,$(1),$(3))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(1)/$(2).sdc \
+	  TXRS_CORNER=$(3) TXRS_LIBS="$(call level_libs,$(1),$(3))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(1)$(HANDOFF_GRADE)/$(2).sdc \
 	  TXRS_VIEWS=$$(@D) TXRS_DESIGN=$(1) \
 	  $(call PNR,4) flow/common/abstract.tcl > $$(@D)/abstract.log 2>&1 || { tail $$(@D)/abstract.log; exit 1; }
 
@@ -525,7 +528,7 @@ $(HANDOFF)/%.sdc: flow/common/write_sdc.tcl $(LANE_SDC) $(TOP_SDC)
 	$(eval mode := $(word 3,$(subst _, ,$(notdir $*))))
 	$(eval corner := $(word 4,$(subst _, ,$(notdir $*))))
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(level))/6_final.odb TXRS_SPEF=$(call results_of,$(level))/6_final.spef \
-	  TXRS_LIBS="$(call level_libs,$(level),$(corner))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(level)/$(mode).sdc TXRS_OUT=$@ \
+	  TXRS_LIBS="$(call level_libs,$(level),$(corner))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(level)$(HANDOFF_GRADE)/$(mode).sdc TXRS_OUT=$@ \
 	  $(call PNR,4) flow/common/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail $(@:.sdc=.log); exit 1; }
 
 # Read-back of every view by the timer, one session each, and of each GDS. The top is read with the lane's
@@ -564,7 +567,7 @@ handoff-check: $(HANDOFF)/readback.txt
 $(HANDOFF)/readback.txt: $(READBACK_LOGS) $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt \
   $(HANDOFF)/switch_test.rst scripts/check_handoff.py signoff/pending
 	python3 scripts/check_handoff.py --handoff $(HANDOFF) --logs $(READBACK) --switch-runs $(SWITCH) \
-	  --pending signoff/pending --switch-pending $(HANDOFF_SWITCH_PENDING) --output $@.new
+	  --pending signoff/pending --switch-pending $(HANDOFF_SWITCH_PENDING) --period $(HANDOFF_PERIOD) --output $@.new
 	mv $@.new $@
 
 # the project's own netlist simulations and flat timing, on the routed levels
@@ -589,13 +592,29 @@ $(SWITCH)/run_%/report.txt: $(SWITCH_DB) tb/switch/switch_monitor.sv tb/switch/s
 
 $(HANDOFF)/switch_test.rst: $(SWITCH)/run_ss/report.txt $(SWITCH)/run_ff/report.txt tb/switch/switch_table.py
 	mkdir -p $(@D)
-	$(MAKE) --no-print-directory switch-table
+	python3 tb/switch/switch_table.py --ss $(SWITCH)/run_ss --ff $(SWITCH)/run_ff --period $(HANDOFF_PERIOD) \
+	  --output $(SWITCH)/switch_test.rst
 	cp $(SWITCH)/switch_test.rst $@
 
 # Sign-off of both levels from a clean checkout: each level to GDS, the command on each, then the project's own
 # reports that the command does not make. It runs outside CI.
 .PHONY: signoff signoff-lane signoff-top signoff-scripts layout-check-routed
-signoff: signoff-lane signoff-top signoff-scripts signoff-eco1 eco1-scripts signoff-eco2 eco2-scripts
+# Three phases: every layout, view and netlist that a configuration names, one build at a time; the sign-off
+# command on each configuration, SIGNOFF_PARALLEL of them side by side (each on eight threads), which only run
+# the command since their inputs are built; then the project's own reports. Each phase runs whatever the one
+# before left failed, and the target fails if any phase did.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_LAYOUTS = lane-route $(LANE)/final.def $(LANE)/final.gds top-route $(TOP)/final.def $(TOP)/final.gds \
+  eco1 $(ECO1)/design.json signoff/txrs_top_eco1.frozen.toml eco2 $(ECO2)/design.json $(ECO2)/synth.v \
+  signoff/txrs_top_eco2.frozen.toml $(G15_SIGNOFF_LAYOUTS)
+SIGNOFF_CONFIGS := signoff-lane signoff-top signoff-eco1 signoff-eco2 signoff-g15-lane signoff-g15-top
+SIGNOFF_REPORTS := signoff-scripts eco1-scripts eco2-scripts g15-scripts
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_CONFIGS) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) || status=1; \
+	exit $$status
 signoff-scripts: layout-check-routed check-exceptions flat scan-flush-lane scan-flush-top fourstate switch-corners \
   signoff-latency
 

@@ -1020,6 +1020,30 @@ Release 1.3 is release 1.1's top changed by ECO 2, with the same lanes. ECO 2 ad
 
 ``make handoff`` writes the 1.3 views of the top into ``build/eco2/handoff`` under the same names as above, with the lane's views beside them, and reads them back. Its rate-switch table comes from the ECO's seed-1 runs in ``build/eco2/switch`` and reads PASS at both corners. The runs of seeds 2 and 3 have tables of their own there (``switch_test_seed2.rst``, ``switch_test_seed3.rst``).
 
+Speed grade g15
+---------------
+
+The speed grade g15 runs the released block with clk_dac_a at 1.50 GHz (666.67 ps, 48 GSa/s a lane), on its own
+layouts: the released lane and ECO 2's top after a timing ECO each, with the same RTL, outline, pins, floorplan,
+power grid, clock tree structure and glitch-free mux (specification, section Speed grade g15). Every other clock,
+mode, port and port budget is the release's. Its limits of use:
+
+* Write the grade's full-rate gains before closing the loop (specification, section Speed grade g15, subsection
+  Gains). The reset values and the released full-rate rows give 1.111 times their bandwidth at 1.5 GHz, 11.1 Hz
+  for the 10 Hz row.
+* Keep STEP_FULL at or below 0xEEE777B3 (0.9332194). A larger step reads faster than the host writes at the loop's
+  largest correction, and the FIFO underflows. The limit assumes clk_host and clk_dac_a at their nominal
+  frequencies; a frequency error between them takes from it. At the limit the 10 Hz row gives 10.37 Hz.
+* While running at full rate, a pending build-out is taken up to a BO_DEPTH of 116 at steps from 0.9 to the limit,
+  118 at 0.75, 119 at 0.6 and 120 at 0.5 to 0.55; 117 at step 0.9 is taken only at rare phases. The reduced rate is
+  as released.
+* The DAC output budget stays 300 ps at full rate, so the DAC must take data 300 ps before the next clk_dac_a edge
+  at 666.67 ps. The rate switch keeps every phase at the mux output at least half the grade's period, 333.33 ps.
+* A host that cannot write in every clk_host cycle at the largest step will underflow the FIFO: at step 0.9 the
+  host may stall up to 3.5% of its cycles, and at the limit not at all.
+* The grade's hand-off views come from its own layouts and constraints (``make g15-handoff``, section Hand-off
+  files); the released views do not serve the grade.
+
 Known limits
 ------------
 

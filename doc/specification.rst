@@ -706,6 +706,159 @@ Test
 
 Every flop is a scan flop except the glitch-free mux's own flops and the reset synchronizers with asynchronous assertion, which stay off the chains because their clocks or resets are not controlled by ``scan_clk`` in capture. The plain two-flop synchronizer of ``rst_dac_n`` into clk_host is a scan flop pair, and no chain ends on its first stage. Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with ``scan_en`` on their test enable. Each lane has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 40 chains: ``scan_in[7:0]`` are the top's own, and ``scan_in[8+8L+i]`` is chain i of lane L. In the RTL the scan outputs are tied low, and chains are stitched by location after the first global placement. Every chain holds the flops of one clock domain only, so no shift path crosses domains and no lockup latch is needed. In shift ``scan_clk`` reaches each domain through that domain's test mux and tree, so the domains' insertions differ by up to about 1 ns. The shift constraints give each test mux output a clock of its own and time each port, and each scan port's chain, from the mean arrival of its own domain. The D pins of the scan flops and the enables of the clock gates capture nothing in shift and are not timed there. The lane clock and clk_host have chains of 1,000 to 2,000 flops, and clk_rx and clk_ahb, with about 110 flops each, have one short chain each.
 
+Speed grade g15
+---------------
+
+The speed grade g15 is the released block with the full-rate lane clock clk_dac_a at 1.50 GHz (666.67 ps, 48 GSa/s
+a lane) in place of 1.35 GHz. Everything else keeps its release 1.3 value: clk_dac_b at 1.08 GHz, clk_host at 1.40
+GHz, clk_rx at 1.25 GHz, clk_ahb at 500 MHz, scan_clk at 200 MHz, the three modes, the ports and their budgets, the
+register map and every target of this specification. It is the same design: the frozen lane RTL, the top RTL with
+both ECO patches, the latency of 14 lane cycles, the outline, pins, floorplan, power grid, the clock tree's
+structure, and the glitch-free mux's cells and wires as ECO 2 left them. The released design keeps building and
+signing off beside it. This section gives what differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Grade g15
+   * - clk_dac_a period
+     - 740.74 ps
+     - 666.67 ps
+   * - setup uncertainty of clk_dac_a
+     - 22.22 ps
+     - 22.22 ps, the locked least (3.33% of the period); hold 8 ps
+   * - data path at SS after uncertainty
+     - 718.52 ps
+     - 644.45 ps
+   * - lane port budgets at full rate (from the mean clock arrival)
+     - input 407.4 ps (55% of the period), output 420 ps
+     - input 366.67 ps (55% of the period), output 420 ps (300 ps DAC budget and 120 ps of strip buffers)
+   * - DAC output delay at full rate
+     - 300 ps
+     - 300 ps
+   * - lane clock insertion, skew
+     - at most 650 ps, 120 ps
+     - the same
+   * - shortest phase at the mux output in the rate-switch test
+     - 370.37 ps
+     - 333.33 ps, half the grade's period (the mux's rise and fall balance does not depend on the period)
+   * - crossing bounds
+     - one period of the faster clock
+     - the same rule: 666.67 ps wherever clk_dac_a is the faster clock, so host to lane is 666.67 ps
+   * - nominal full-rate step
+     - any
+     - at most 0.9332194 (STEP_FULL at most 0xEEE777B3), below
+   * - full-rate loop gains
+     - table for 1.35 GHz
+     - the grade's table, below
+   * - largest depth while running, full rate
+     - n = 9
+     - n = 10, below
+
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints are in ``constraints/txrs_top_g15`` and ``constraints/txrs_lane_g15``, one file a mode and
+one for the flow. Each sets the grade's period and reads the released file of its mode, whose clock definitions take
+it: clk_dac_a is 666.67 ps in every mode that defines it (all three at the top), and the lane's ``clk_lane`` is
+666.67 ps in full mode and keeps 925.92 ps and 5,000 ps in reduced and shift. The crossing bounds follow the
+periods. The released file bounds host and lane crossings by one period of the faster of the two clocks, which is
+clk_host's 714.28 ps in the release and clk_dac_a's 666.67 ps in the grade, so the release's constraints are
+unchanged. The grade's design descriptions (``designs/txrs_lane_g15.json``, and the top's written from ECO 2's by
+``scripts/grade_design.py``) give clk_dac_a 0.66667 ns, and the sign-off configurations ``txrs_lane_g15`` and
+``txrs_top_g15`` add the goal ``period_ns`` at most 0.66667 to the locked limits of their level.
+
+Full-rate step
+~~~~~~~~~~~~~~
+
+The host gives 32 samples a lane each clk_host cycle, 44.8 GSa/s. A lane reads 32 s samples each lane cycle, 48 s
+GSa/s at 1.5 GHz, so the step in force must stay at or below 1.4 / 1.5 = 0.93333. The loop's largest correction
+(Q = 2^19) raises the step in force by 122.07 ppm, so the largest nominal step is S = 0xEEE777B3, 0.9332194, whose
+corrected step is 0xEEEEEEEE. The figure 0.93322 is that limit rounded up: its own step word reads 0.63 ppm more
+than the host gives at the largest correction. A larger step underflows the FIFO by design in this grade. The reset
+step 0.9 and the reduced rate are unchanged. The limit takes clk_host and clk_dac_a at their nominal frequencies,
+and any frequency error between the two takes from it.
+
+Gains
+~~~~~
+
+The loop is clocked once an interval of 1,024 lane cycles, so a row of the released table gives 1.111 times its
+bandwidth at 1.5 GHz, and the released 10 Hz row gives 11.1 Hz. The grade's full-rate rows are designed at 1.5 GHz,
+at the reset step 0.9 and damping 4.57, by ``python3 -m model.analysis --grade g15``. The reduced-rate rows are the
+release's. The reset values of the gain registers are the release's 1 Hz rows, which give 1.111 Hz at full rate in
+the grade, so software writes the grade's row before it closes the loop. The bandwidth is proportional to the
+nominal step: at the step limit the 10 Hz row gives 10.37 Hz with 0.087 dB of peaking.
+
+.. include:: gain_table_g15.rst
+
+With the grade's rows and the receiver 100 ppm above or below the nominal step, the bit-exact model locks after
+179.8 s of loop time at 1 Hz and 14.9 s at 10 Hz, with no cycle slip and no saturation of E (``make
+model-pullin-g15``; run record Speed grade g15 in the reference model).
+
+Largest depth while running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 666.67 ps, n = ceil(5 x 714.28 / 666.67) + 4 = ceil(5.357) + 4 = 10 at full rate (9 in the release), and 8 at
+reduced rate as before, so the full-rate column of section Phase build-out becomes (``python3 -m model.buildout
+--grade g15``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step s
+     - Full rate, g15 (n = 10)
+   * - 0.5 to 0.55
+     - 120
+   * - 0.6
+     - 119
+   * - 0.75
+     - 118
+   * - 0.9 (reset value) up to the step limit
+     - 116
+
+Step 0.9 lies where 10 s is 9. The reset value 0xE6666666 is 4 / 2^32 below it, so ten cycles carry eight times at
+one accumulator phase in 2^30, and any step in force below it, as a negative loop correction makes, does so more
+often: a BO_DEPTH of 116 is always taken at step 0.9, and 117 may or may not be. The rows above the step limit (0.99
+and the largest step) are bounds only, since the fill there falls to zero. The reduced-rate column is the
+release's.
+
+Testbench at the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top testbench is locked, and it cannot run unchanged at 666.67 ps: its host stalls 5% of cycles and supplies
+1.33 words/ns against 1.35 words/ns of reads at step 0.9, so the FIFO drains and the build-out, loop and workload
+runs fail (``make g15-bench-unpatched``). The grade runs a copy made by ``eco/g15/tb.patch`` (``make g15-tb``),
+which changes only stimulus and values derived from the clocks: the default clk_dac_a period, the host's stall
+share, the full-rate column of the largest-depth run and its top step. It removes or loosens no check. The
+copy's derivations, its listed misses and the reader's findings are in the run record Testbench at speed grade
+g15 and in the design review, section Speed grade g15. The grade's sign-off bench and the seed campaign of every directed run use the
+copy.
+
+Closure
+~~~~~~~
+
+The grade keeps the released layouts and closes them by timing ECOs, in the plan's order (run record Speed grade g15
+closure):
+
+1. The released routed lane and ECO 2's routed top, timed at the grade's constraints with no change
+   (``make g15-classes-released``), miss setup at SS in full mode only: the lane by 58.5 ps (sign-off), in the
+   Farrow multiply-add, tap select and output ports; the top by 46.8 ps, in the NCO, the DAC outputs across the
+   lane boundary, the loop and build-out, and one bank read address. Hold at FF and both other modes meet.
+2. A timing ECO on each routed database as a scripted stage (``flow/common/timing_eco.tcl``, ``make g15-lane``
+   and ``make g15-top``): threshold swaps (flops stay LVT), sizing and buffering on extracted wires, routed
+   again round by round, and hold repair. Clock gates, the clock network's cells and nets, registers of other
+   flavours than LVT and, at the top, the glitch-free mux's cells and nets are kept out, and the clock tree's
+   cells are locked in place. The top takes the grade's lane abstract first, and its six wires that then broke a
+   rule against the lane's new obstructions are routed again. Both ECOs meet the grade at sign-off, so neither a
+   new placement of the lane nor RTL retiming was needed.
+
+Limits
+~~~~~~
+
+The grade's limits of use are in the integration notes, section Speed grade g15.
+
 RTL freeze
 ----------
 

@@ -21,7 +21,8 @@ FIFO_MACRO = "fakeregfile_128x64"
 # warnings that a session may print, by session kind
 ALLOWED_WARNINGS = {"netlist": {"LPN-0068"}}
 SHARED_FILES = ("switch_test.rst", "clocks_full.txt", "clocks_reduced.txt")
-# the rate-switch rule: half the specification's clk_dac_a period of 740.74 ps, and lane cycles to aligned output
+# the rate-switch rule: half the specification's clk_dac_a period (740.74 ps, or a speed grade's, --period), and
+# lane cycles to aligned output
 HALF_PERIOD = Decimal("370.37")
 ALIGNED_LIMIT = 200
 SWITCHES = 20
@@ -366,8 +367,11 @@ def main(argv=None):
     parser.add_argument("--switch-runs", required=True, type=Path, help="folder of the rate-switch runs run_ss and run_ff")
     parser.add_argument("--pending", type=Path, help="the pending list")
     parser.add_argument("--switch-pending", help="the pending row that a miss of the rate-switch test must have")
+    parser.add_argument("--period", default="740.74", help="clk_dac_a period of the specification or grade in ps")
     parser.add_argument("--output", required=True, type=Path)
     args = parser.parse_args(argv)
+    global HALF_PERIOD
+    HALF_PERIOD = (Decimal(args.period) / 2).quantize(Decimal("0.01"))
 
     lines, failures = [], 0
     for level in LEVELS:

@@ -173,3 +173,17 @@ g15-top: $(G15_TOP)/final.def $(G15_TOP)/final.gds signoff/txrs_top_g15.frozen.t
 $(eval $(call g15_classes,top_eco,$(G15_TOP_FINAL)/6_final.odb,$(G15_TOP_FINAL)/6_final.spef,txrs_top,$(G15_LANE_VIEWS)))
 # the released top timed with the grade's lane views, the start of the top's ECO
 $(eval $(call g15_classes,top_lane_eco,$(ECO2_FINAL)/6_final.odb,$(ECO2_FINAL)/6_final.spef,txrs_top,$(G15_LANE_VIEWS)))
+
+# the grade's design description of the top: ECO 2's with clk_dac_a at the grade's period and the grade's bench
+$(G15)/design.json: $(ECO2)/design.json scripts/grade_design.py $(G15)/tb.stamp
+	python3 scripts/grade_design.py --design $< --out $@ --clock clk_dac_a --period-ns 0.66667 --tb-dir $(G15)/tb \
+	  --sdc constraints/txrs_top_g15/full.sdc
+
+# sign-off of the grade's two configurations
+G15_SIGNOFF_LAYOUTS = g15-lane g15-top $(G15)/design.json $(G15)/tb.stamp $(ECO2)/rtl.stamp
+.PHONY: signoff-g15 signoff-g15-lane signoff-g15-top
+signoff-g15: signoff-g15-lane signoff-g15-top
+signoff-g15-lane: g15-lane $(G15)/tb.stamp $(ECO2)/rtl.stamp
+	$(SIGNOFF) run signoff/txrs_lane_g15.toml -j 8 --record --out $(BUILD)/signoff/txrs_lane_g15
+signoff-g15-top: g15-top $(G15)/design.json $(ECO2)/synth.v
+	$(SIGNOFF) run signoff/txrs_top_g15.toml -j 8 --record --out $(BUILD)/signoff/txrs_top_g15
