@@ -455,7 +455,11 @@ HANDOFF_SWITCH_PENDING ?= switch.txrs_top.phase
 # a speed grade's views come from its constraints (constraints/LEVEL_GRADE) and its clk_dac_a period
 HANDOFF_GRADE ?=
 HANDOFF_PERIOD ?= 740.74
-results_of = $(if $(filter txrs_lane,$(1)),$(LANE_RESULTS),$(HANDOFF_TOP_RESULTS))
+# the lane's routed results and views that the hand-off takes
+HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
+HANDOFF_LANE_VIEWS ?= $(LANE_VIEWS)
+results_of = $(if $(filter txrs_lane,$(1)),$(HANDOFF_LANE_RESULTS),$(HANDOFF_TOP_RESULTS))
+handoff_level_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(HANDOFF_LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
 level_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
 
 .PHONY: odb gds lef lib netlist spef sdc handoff handoff-views handoff-eco1 handoff-check clock-reports
@@ -470,7 +474,7 @@ clock-reports: $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt
 handoff: handoff-views handoff-eco1 handoff-eco2
 handoff-views: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF)/switch_test.rst handoff-check
 
-$(HANDOFF)/txrs_lane/txrs_lane.%: $(LANE_RESULTS)/6_final.%
+$(HANDOFF)/txrs_lane/txrs_lane.%: $(HANDOFF_LANE_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -479,7 +483,7 @@ $(HANDOFF)/txrs_top/txrs_top.%: $(HANDOFF_TOP_RESULTS)/6_final.%
 	cp $< $@
 
 # The kit has one set of extraction rules, so the routed extraction serves every corner.
-$(HANDOFF)/txrs_lane/txrs_lane_%.spef: $(LANE_RESULTS)/6_final.spef
+$(HANDOFF)/txrs_lane/txrs_lane_%.spef: $(HANDOFF_LANE_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -490,7 +494,7 @@ $(HANDOFF)/txrs_top/txrs_top_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.spef
 # The lane's LEF is the one that the top was built against. Liberty of both levels is written from the routed
 # and extracted layout for each mode and corner, a session each, because case analysis differs between the
 # modes (the top's full mode has no clk_dac_b arcs, and only shift has the scan arcs).
-$(HANDOFF)/txrs_lane/txrs_lane.lef: $(LANE_VIEWS)/txrs_lane.lef
+$(HANDOFF)/txrs_lane/txrs_lane.lef: $(HANDOFF_LANE_VIEWS)/txrs_lane.lef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -502,7 +506,7 @@ $(HANDOFF_VIEWS)/$(1)/$(2)_$(3)/$(1)_$(3).lib: $(call results_of,$(1))/6_final.o
   flow/common/abstract.tcl $(if $(filter txrs_top,$(1)),$(TOP_SDC),$(LANE_SDC))
 	mkdir -p $$(@D)
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(1))/6_final.odb TXRS_SPEF=$(call results_of,$(1))/6_final.spef \
-	  TXRS_CORNER=$(3) TXRS_LIBS="$(call level_libs,$(1),$(3))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(1)$(HANDOFF_GRADE)/$(2).sdc \
+	  TXRS_CORNER=$(3) TXRS_LIBS="$(call handoff_level_libs,$(1),$(3))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(1)$(HANDOFF_GRADE)/$(2).sdc \
 	  TXRS_VIEWS=$$(@D) TXRS_DESIGN=$(1) \
 	  $(call PNR,4) flow/common/abstract.tcl > $$(@D)/abstract.log 2>&1 || { tail $$(@D)/abstract.log; exit 1; }
 
@@ -528,7 +532,7 @@ $(HANDOFF)/%.sdc: flow/common/write_sdc.tcl $(LANE_SDC) $(TOP_SDC)
 	$(eval mode := $(word 3,$(subst _, ,$(notdir $*))))
 	$(eval corner := $(word 4,$(subst _, ,$(notdir $*))))
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ODB=$(call results_of,$(level))/6_final.odb TXRS_SPEF=$(call results_of,$(level))/6_final.spef \
-	  TXRS_LIBS="$(call level_libs,$(level),$(corner))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(level)$(HANDOFF_GRADE)/$(mode).sdc TXRS_OUT=$@ \
+	  TXRS_LIBS="$(call handoff_level_libs,$(level),$(corner))" TXRS_SDC=$(TXRS_CONSTRAINTS)/$(level)$(HANDOFF_GRADE)/$(mode).sdc TXRS_OUT=$@ \
 	  $(call PNR,4) flow/common/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail $(@:.sdc=.log); exit 1; }
 
 # Read-back of every view by the timer, one session each, and of each GDS. The top is read with the lane's

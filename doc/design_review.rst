@@ -153,6 +153,114 @@ The reader also found the patch's comments against the team's style, and the spe
 
 The FIFO control's unit testbench now places the cases that the second reading found on no project bench: a reset in the take's own cycle (cases 7a to 7d) and a BO_DEPTH write between the arming and the take (case 8, checks ``c8_reseat`` and ``c8_arm``), both passing on the ECO RTL with seeds 1 to 1000.
 
+Speed grade g15
+---------------
+
+The speed grade's section of the plan was read once, before any work on it, by one reader who had only the
+requirements, the plan and the released project. Each finding below was checked against the released files and
+fixed in the plan; the specification carries the fixes in section Speed grade g15. The last column names the run
+that covers the row and its result on 24 December 2026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - G1
+     - The testbench's host stalls 5% of cycles and supplies 1.33 words/ns. At 666.67 ps and step 0.9 the lanes read
+       1.35 words/ns, so the FIFO drains, and the build-out, loop and workload runs fail.
+     - high
+     - The grade runs a copy of the locked testbench made by ``eco/g15/tb.patch``, with the stall share and the
+       other values derived from the clocks and no check removed or loosened, read first by a reader who had no
+       part in it (below).
+     - ``make g15-bench-unpatched``: the released bench fails bosnap, buildout, loopclose, rxfreeze, bomax and
+       workload with 3 of 4 seeds at 666.67 ps. ``make bench-seeds-g15`` on the copy, every directed run with the
+       release's seeds on ECO 2's RTL: ``SEEDS PASS: 205 passed, 15 failed``, the 15 being the listed misses
+       ``resets`` (every seed) and ``bomax`` (seeds 1, 4, 6, 7, 9), each pinned to its failure lines; the same in
+       four states. Sign-off bench of both grade configurations: see the run record Speed grade g15 closure.
+   * - G2
+     - The released gain table is designed for 1.35 GHz; at 1.5 GHz the same register values give 1.111 times the
+       bandwidth, 11.1 Hz for the 10 Hz row. The bench checks each update against vectors and cannot see it.
+     - high
+     - A full-rate gain table for the grade from the model at 1.5 GHz.
+     - ``python3 -m model.analysis --grade g15``: every row of the grade's table at its target (1.000 to 10.000 Hz)
+       with 0.090 dB of peaking; the released rows flagged at 1.111 to 11.111 Hz. ``make model-pullin-g15``: plus
+       and minus 100 ppm at 1 and 10 Hz at 1.5 GHz locked in every case with no cycle slip (179.8 s and 14.9 s).
+       ``make model-test``: 50 passed.
+   * - G3
+     - The build-out bound n = ceil(5 T_host / T_lane) + 4 becomes 10 at 666.67 ps, so the largest fill that arms
+       a take at step 0.9 is 116, not 117; the largest-depth run waits at 117 and fails, and its top step reads
+       more than the host supplies. The step limit of 0.9333 ignores the loop's correction.
+     - medium
+     - The grade's depth column, the nominal step limit (0.93322, exactly S = 0xEEE777B3, 0.9332194), both in the
+       testbench copy and the integration notes.
+     - ``python3 -m model.buildout --grade g15``: n = 10, 116 from step 0.9 to the limit. Bench run ``bomax`` of the
+       grade's campaign: takes 116 and leaves 117 pending at step 0.9, and at the top step (0.93266 at the
+       simulator's clocks) takes 116 within its 3,000-cycle wait with seeds 2, 3, 5, 8 and 10 only. Open: the
+       top-step row is not verified by simulation, because the host, 0.00017 words/ns above the reads there,
+       reaches its limit again only about every 8,800 lane cycles.
+
+Reading of the testbench patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the copy was used, ``eco/g15/tb.patch`` was read against the plan and the specification by a reader who had
+no part in it, twice: version 1, then version 2, which answers the first reading. Each reader recomputed the derived
+values and ran the grade's campaign in a clone of their own. The second reading's verdict is "accept with
+findings".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+   * - T1
+     - Version 1: at zero host stalls every run but switch20 ended at the same cycle with every seed.
+     - medium
+     - Version 2 draws a clk_host start phase and holds of 0 to 15 clk_host cycles from the seed: bopending takes in
+       5 NCO cycles over 20 seeds and merged in 10 over 10 (1 each in version 1; 17 and 8 in the release).
+   * - T2
+     - Version 1: the listed misses accepted any failure.
+     - medium
+     - Each listed seed must end in exactly its failure lines; a time-out, a missing verdict or another failure
+       fails the target, seen with four edited logs.
+   * - T3
+     - bomax does not test the top step.
+     - medium
+     - Recorded plainly as row G3's open point; the second reader showed that at step 0.9300 every seed takes 116.
+   * - T4
+     - The reason for zero stalls was wrong.
+     - low
+     - Derived from bopending's 3,000-cycle wait (at most 1.2%); trials at 1% and 2% failed.
+   * - T5
+     - ``resets`` fails with every seed at 666.67 ps: a lane reset asserted in a high phase of clk_dac_b at reduced
+       rate makes the locked bench switch to sampling clk_dac_a at once, and it drops the sample of clk_dac_b's last
+       fall. With the sampler corrected in a throwaway copy, every seed passes. The released bench escapes it by 8
+       ps at 740.74 ps.
+     - medium to high
+     - Open: the fault is in the locked bench's model, which the patch may not change, and moving the reset would
+       swap a failing test for a passing one. It stays a listed miss, so the grade's sign-off bench fails its
+       ``resets`` run.
+   * - T6
+     - By the RTL, the glitch-free mux's asynchronous reset cuts the lane clock's low phase at a lane reset at
+       reduced rate, with no lower limit on its width (48 ps seen at the grade, 87 ps at the release's period),
+       where the specification allows no phase shorter than half a clk_dac_a period at the mux output.
+     - medium
+     - Open, a design question for the released design and the grade alike (integration notes, section Resets).
+   * - T7
+     - The top step 0.93266 differs from the plan's 0.93322 (the simulator's 1 ps clock rounding); three comments
+       were inexact; the variety check asks only for 2 take cycles; the bomax post-check accepts its four-line
+       pattern for every listed seed without pinning the re-seat numbers.
+     - low
+     - The step and comments are corrected in version 2; the variety floor and the per-seed pinning stay as they
+       are and are listed as weaknesses.
+
 Coverage at release
 -------------------
 

@@ -830,8 +830,12 @@ Testbench at the grade
 The top testbench is locked, and it cannot run unchanged at 666.67 ps: its host stalls 5% of cycles and supplies
 1.33 words/ns against 1.35 words/ns of reads at step 0.9, so the FIFO drains and the build-out, loop and workload
 runs fail (``make g15-bench-unpatched``). The grade runs a copy made by ``eco/g15/tb.patch`` (``make g15-tb``),
-which changes only stimulus and values derived from the clocks: the default clk_dac_a period, the host's stall
-share, the full-rate column of the largest-depth run and its top step. It removes or loosens no check. The
+which changes only stimulus and values derived from the clocks: the default clk_dac_a period; the host's stall
+share, 0 in place of 5%, since ``bopending`` needs 0.032 words/ns of surplus over its 3,000-cycle wait at step 0.9,
+which caps the share at 1.2%; a clk_host start phase and holds of 0 to 15 clk_host cycles before the host starts or
+resumes, drawn from the seed, which give the seeds their variety back at no cost in supply; and the full-rate column
+of the largest-depth run (116) and its top step, 0.93266, the step limit at the simulator's clocks, which round each
+half period to 1 ps. It removes or loosens no check. The
 copy's derivations, its listed misses and the reader's findings are in the run record Testbench at speed grade
 g15 and in the design review, section Speed grade g15. The grade's sign-off bench and the seed campaign of every directed run use the
 copy.
