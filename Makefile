@@ -578,7 +578,8 @@ include flow/flat/flat.mk
 # the clock reports of both functional modes from the flat sessions of the routed top and lanes
 $(HANDOFF)/clocks_%.txt: $(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/%_$(corner)/report.txt) scripts/clock_report.py
 	mkdir -p $(@D)
-	python3 scripts/clock_report.py --run $(FLAT_RUN) --modes $* --corners $(FLAT_CORNERS) --output $@.new
+	python3 scripts/clock_report.py --run $(FLAT_RUN) --modes $* --corners $(FLAT_CORNERS) --constraints $(FLAT_CONSTRAINTS) \
+	  --output $@.new
 	mv $@.new $@
 
 # The rate-switch test's table, from the runs at both corners. A run that misses the rule fails make switch but

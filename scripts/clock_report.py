@@ -107,7 +107,7 @@ def regions(sinks, lanes):
     return {place: (len(times), min(times), max(times)) for place, times in found.items()}
 
 
-def check_session(folder, mode, corner):
+def check_session(folder, mode, corner, constraints):
     name = f"{mode}_{corner}"
     report = folder / "report.txt"
     if not report.is_file():
@@ -117,6 +117,8 @@ def check_session(folder, mode, corner):
     session = key_values(found["session"], SESSION_KEYS, name, "session")
     if (session["mode"], session["corner"]) != (mode, corner):
         raise ReportError(f"{name}: the report is of {session['mode']} at {session['corner']}")
+    if session["constraints"] != constraints:
+        raise ReportError(f"{name}: the session read the constraints of {session['constraints']}, not {constraints}")
     lanes = session["lanes"].split()
     if not lanes:
         raise ReportError(f"{name}: the session names no lane copy")
@@ -162,7 +164,7 @@ def report(results, errors):
     first = next(iter(results.values()), None)
     if first:
         session = first["session"]
-        for key in ("top_netlist", "top_spef", "lane_netlist", "lane_spef", "lanes"):
+        for key in ("constraints", "top_netlist", "top_spef", "lane_netlist", "lane_spef", "lanes"):
             lines.append(f"{key}: {session[key]}")
         lines.append("Clocks are propagated for these figures whatever the slack sessions used "
                      f"({session['clocks']}).")
@@ -223,6 +225,7 @@ def main(argv=None):
     parser.add_argument("--run", required=True, type=Path, help="folder holding one folder a session, MODE_CORNER")
     parser.add_argument("--modes", nargs="+", required=True, choices=sorted(LANE_CLOCKS))
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--constraints", default="txrs_top", help="the folder of constraints/ the sessions read")
     parser.add_argument("--output", type=Path)
     args = parser.parse_args(argv)
 
@@ -230,7 +233,7 @@ def main(argv=None):
     for mode in args.modes:
         for corner in args.corners:
             try:
-                results[(mode, corner)] = check_session(args.run / f"{mode}_{corner}", mode, corner)
+                results[(mode, corner)] = check_session(args.run / f"{mode}_{corner}", mode, corner, args.constraints)
             except ReportError as error:
                 errors.append(str(error))
 

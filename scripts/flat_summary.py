@@ -12,8 +12,8 @@ INPUT_COUNT = 4
 SECTIONS = ("session", "parasitics", "setup", "hold", "unconstrained", "check_setup")
 CLOCK_SECTIONS = ("clock lane", "clock host")
 CLOCK_MODES = ("full", "reduced")
-SESSION_KEYS = ("mode", "corner", "clocks", "top_netlist", "top_spef", "lane_netlist", "lane_spef", "lanes",
-                "instances")
+SESSION_KEYS = ("mode", "corner", "clocks", "constraints", "top_netlist", "top_spef", "lane_netlist", "lane_spef",
+                "lanes", "instances")
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 SLACK_LINES = {
     "setup": {"wns": rf"wns max {NUMBER}", "tns": rf"tns max {NUMBER}", "worst": rf"worst slack max {NUMBER}"},
@@ -113,7 +113,7 @@ def worst_path(text, check):
     return worst
 
 
-def read_session(folder, mode, corner):
+def read_session(folder, mode, corner, constraints):
     """Figures of one session; raises ReportError for anything missing, failed or unread."""
     name = f"{mode}_{corner}"
     if (folder / "session.log").is_file():
@@ -143,6 +143,8 @@ def read_session(folder, mode, corner):
     session = key_values(found["session"], SESSION_KEYS, name, "session")
     if (session["mode"], session["corner"]) != (mode, corner):
         raise ReportError(f"{name}: the report is of {session['mode']} at {session['corner']}")
+    if session["constraints"] != constraints:
+        raise ReportError(f"{name}: the session read the constraints of {session['constraints']}, not {constraints}")
     slack = {check: figures(found[check], SLACK_LINES[check], name, check) for check in SLACK_LINES}
     annotation = figures(found["parasitics"], ANNOTATION_LINES, name, "parasitics")
     unconstrained = figures(found["unconstrained"], {"count": r"unconstrained endpoints (\d+)"}, name,
@@ -183,6 +185,7 @@ def summary(results, errors):
             lines.append(f"{path} sha256 {digest[:16]}")
         lines.append(f"lane copies: {session['lanes']}")
         lines.append(f"clocks: {session['clocks']}")
+        lines.append(f"constraints: constraints/{session['constraints']}")
         lines.append("The FIFO macros have a typical view only, so figures at their pins are estimates.")
         lines.append("")
     rows = [("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "unconstrained",
@@ -213,6 +216,7 @@ def main(argv=None):
     parser.add_argument("--run", required=True, type=Path, help="folder holding one folder a session, MODE_CORNER")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--constraints", default="txrs_top", help="the folder of constraints/ the sessions read")
     parser.add_argument("--output", type=Path)
     parser.add_argument("--pending", type=Path, help="a pending list whose flat.MODE_CORNER.CHECK rows stay open")
     args = parser.parse_args(argv)
@@ -221,7 +225,7 @@ def main(argv=None):
     for mode in args.modes:
         for corner in args.corners:
             try:
-                results[(mode, corner)] = read_session(args.run / f"{mode}_{corner}", mode, corner)
+                results[(mode, corner)] = read_session(args.run / f"{mode}_{corner}", mode, corner, args.constraints)
             except ReportError as error:
                 errors.append(str(error))
     inputs = {tuple(result["inputs"]) for result in results.values()}

@@ -47,9 +47,9 @@ def sinks_file(clock, pins, ahead=(), close=True):
 
 def report_file(mode, corner, clock_sections, drop=(), end=True, extra_setup=()):
     sections = {
-        "session": [f"mode {mode}", f"corner {corner}", "clocks propagated", "top_netlist top.v",
-                    "top_spef top.spef", "lane_netlist lane.v", "lane_spef lane.spef", f"lanes {' '.join(LANES)}",
-                    "instances 1000"],
+        "session": [f"mode {mode}", f"corner {corner}", "clocks propagated", "constraints txrs_top",
+                    "top_netlist top.v", "top_spef top.spef", "lane_netlist lane.v", "lane_spef lane.spef",
+                    f"lanes {' '.join(LANES)}", "instances 1000"],
         "parasitics": ["Found 3 unannotated drivers.", "Found 0 partially unannotated drivers."],
         "setup": ["[WARNING STA-3366] 3 nets have no parasitics.", "wns max -12.50", "tns max -40.25",
                   "worst slack max -12.50", *extra_setup],
@@ -113,12 +113,14 @@ def run_script(script, run, modes, corners=("ss",), extra=()):
     return subprocess.run(command, capture_output=True, text=True)
 
 
-def clock_report(run, modes=("full",), corners=("ss",)):
-    return run_script("clock_report.py", run, modes, corners)
+def clock_report(run, modes=("full",), corners=("ss",), constraints=None):
+    extra = ("--constraints", constraints) if constraints else ()
+    return run_script("clock_report.py", run, modes, corners, extra)
 
 
-def flat_summary(run, modes=("full",), corners=("ss",), pending=None):
+def flat_summary(run, modes=("full",), corners=("ss",), pending=None, constraints=None):
     extra = ("--pending", str(pending)) if pending else ()
+    extra += ("--constraints", constraints) if constraints else ()
     return run_script("flat_summary.py", run, modes, corners, extra)
 
 
@@ -200,6 +202,15 @@ def test_summary_fails_on_different_inputs(tmp_path):
     assert "same inputs" in result.stdout
 
 
+def test_summary_fails_on_other_constraints(tmp_path):
+    session(tmp_path, "full", "ss")
+    pending = tmp_path / "pending"
+    pending.write_text("flat.full_ss.setup  listed\n")
+    result = flat_summary(tmp_path, pending=pending, constraints="txrs_top_g15")
+    assert result.returncode == 1
+    assert "read the constraints of txrs_top, not txrs_top_g15" in result.stdout
+
+
 # clock report
 
 def test_clocks_within_limits_pass(tmp_path):
@@ -210,6 +221,13 @@ def test_clocks_within_limits_pass(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "PASS" in result.stdout
     assert "u_top_reg0/CLK" in result.stdout
+
+
+def test_clocks_of_other_constraints_fail(tmp_path):
+    session(tmp_path, "full", "ss")
+    result = clock_report(tmp_path, constraints="txrs_top_g15")
+    assert result.returncode == 2
+    assert "read the constraints of txrs_top, not txrs_top_g15" in result.stdout
 
 
 def test_lane_skew_over_limit_fails(tmp_path):

@@ -11,6 +11,8 @@ LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
 LANE_FINAL_SPEF ?= $(LANE_RESULTS)/6_final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_RUN ?= $(FLAT)/final
+# the folder of constraints/ that holds each mode's SDC, txrs_top or a speed grade's
+FLAT_CONSTRAINTS ?= txrs_top
 
 FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_MODES := full reduced shift
@@ -28,25 +30,26 @@ flat: flat-timing flat-clocks
 flat-sessions:
 	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(FLAT_JOBS) $(FLAT_SESSIONS)
 
-$(FLAT_RUN)/%/report.txt: $(FLAT_INPUTS) flow/flat/timing.tcl $(TOP_SDC) /opt/signoff/sdc.tcl
+$(FLAT_RUN)/%/report.txt: $(FLAT_INPUTS) flow/flat/timing.tcl $(TOP_SDC) \
+  $(wildcard constraints/$(FLAT_CONSTRAINTS)/*.sdc) /opt/signoff/sdc.tcl
 	mkdir -p $(@D)
 	sha256sum $(FLAT_INPUTS) > $(@D)/inputs.txt
 	TXRS_MODE=$(firstword $(subst _, ,$*)) TXRS_CORNER=$(lastword $(subst _, ,$*)) \
 	  TXRS_LIBS="$(call corner_libs,$(lastword $(subst _, ,$*))) $(MACRO_LIB)" \
 	  TXRS_TOP_NETLIST=$(TOP_FINAL_NETLIST) TXRS_TOP_SPEF=$(TOP_FINAL_SPEF) \
 	  TXRS_LANE_NETLIST=$(LANE_FINAL_NETLIST) TXRS_LANE_SPEF=$(LANE_FINAL_SPEF) TXRS_LANES="$(FLAT_LANES)" \
-	  TXRS_CLOCKS=$(FLAT_CLOCKS) TXRS_OUT=$(@D) \
+	  TXRS_CLOCKS=$(FLAT_CLOCKS) TXRS_FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) TXRS_OUT=$(@D) \
 	  env time -f 'Elapsed time: %e s, peak %M kB' $(call PNR,$(FLAT_THREADS)) flow/flat/timing.tcl > $(@D)/session.log 2>&1 \
 	  || { tail -20 $(@D)/session.log; exit 1; }
 	@grep -h 'Elapsed time' $(@D)/session.log
 
 flat-timing: flat-sessions
 	python3 scripts/flat_summary.py --run $(FLAT_RUN) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-	  --output $(FLAT_RUN)/summary.txt --pending signoff/pending
+	  --constraints $(FLAT_CONSTRAINTS) --output $(FLAT_RUN)/summary.txt --pending signoff/pending
 
 flat-clocks: flat-sessions
 	python3 scripts/clock_report.py --run $(FLAT_RUN) --modes $(FLAT_CLOCK_MODES) --corners $(FLAT_CORNERS) \
-	  --output $(FLAT_RUN)/clocks.txt
+	  --constraints $(FLAT_CONSTRAINTS) --output $(FLAT_RUN)/clocks.txt
 
 # The placed top has no clock tree and no SPEF. Its wires are estimated from the placement, and its
 # clocks stay ideal for the slack, while the clock reports still propagate them.

@@ -1,5 +1,6 @@
 # one mode and one corner of the top, with every lane copy read flat from its own netlist and SPEF
 set mode $::env(TXRS_MODE)
+set constraints $::env(TXRS_FLAT_CONSTRAINTS)
 set out $::env(TXRS_OUT)
 file mkdir $out
 
@@ -33,7 +34,7 @@ if {$::env(TXRS_CLOCKS) ni {propagated ideal}} {
 }
 set propagated [expr {$::env(TXRS_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
-read_sdc [file join $::env(TXRS_CONSTRAINTS) txrs_top $mode.sdc]
+read_sdc [file join $::env(TXRS_CONSTRAINTS) $constraints $mode.sdc]
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -50,6 +51,7 @@ puts $report "== session"
 puts $report "mode $mode"
 puts $report "corner $::env(TXRS_CORNER)"
 puts $report "clocks $::env(TXRS_CLOCKS)"
+puts $report "constraints $constraints"
 puts $report "top_netlist $::env(TXRS_TOP_NETLIST)"
 puts $report "top_spef $::env(TXRS_TOP_SPEF)"
 puts $report "lane_netlist $::env(TXRS_LANE_NETLIST)"
