@@ -3,7 +3,7 @@ foreach lib $::env(TXRS_LIBS) {
 }
 read_db $::env(TXRS_ODB)
 set ::txrs_mode $::env(TXRS_MODE)
-read_sdc $::env(TXRS_CONSTRAINTS)/txrs_top/$::txrs_mode.sdc
+read_sdc $::env(TXRS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(TXRS_SPEF)
 

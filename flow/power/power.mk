@@ -24,12 +24,23 @@ POWER_SIM_JOBS := 8
 POWER_THREADS := 2
 POWER_JOBS := 4
 
-POWER_LANE_DB := $(LANE_RESULTS)/6_final.odb
-POWER_LANE_SPEF := $(LANE_RESULTS)/6_final.spef
+# The lane, its views, the constraint folders and the bench are the released ones unless a configuration
+# names others, as a speed grade does with its own lane, constraints and bench copy.
+POWER_LANE_RESULTS ?= $(LANE_RESULTS)
+POWER_LANE_VIEWS ?= $(LANE_VIEWS)
+POWER_TOP_CONSTRAINTS ?= txrs_top
+POWER_LANE_CONSTRAINTS ?= txrs_lane
+POWER_TB ?= tb/txrs_tb_pkg.sv tb/txrs_tb.sv
+POWER_PLUSARGS ?=
+
+POWER_LANE_DB := $(POWER_LANE_RESULTS)/6_final.odb
+POWER_LANE_SPEF := $(POWER_LANE_RESULTS)/6_final.spef
 POWER_TOP_DB := $(POWER_TOP_RESULTS)/6_final.odb
 POWER_TOP_SPEF := $(POWER_TOP_RESULTS)/6_final.spef
 POWER_SETTINGS := signoff/txrs_top.power.toml
-POWER_LANE_LIBS := $(foreach corner,$(sort $(POWER_CORNERS) tt),$(LANE_VIEWS)/txrs_lane_$(corner).lib)
+POWER_LANE_LIBS := $(foreach corner,$(sort $(POWER_CORNERS) tt),$(POWER_LANE_VIEWS)/txrs_lane_$(corner).lib)
+# Liberty of a level at one corner: $(call power_libs,LEVEL,CORNER)
+power_libs = $(call corner_libs,$(2)) $(if $(filter txrs_top,$(1)),$(POWER_LANE_VIEWS)/txrs_lane_$(2).lib $(MACRO_LIB))
 
 # The routed files and the sign-off power settings are read where they stand and are never made here: a rule on
 # them would start the layout's own stages. Their content is stamped instead, so that a new layout redoes every
@@ -80,7 +91,7 @@ $(POWER_CELLS): tb/gate/cell_models.py tb/switch/timed_cells.py
 define power_timing
 $(POWER_TIMING)/$(1).stamp: $(POWER)/layout.stamp flow/power/sdf.tcl flow/power/sim_sdf.py $(4)
 	mkdir -p $(POWER_TIMING)
-	TXRS_LEVEL=$(1) TXRS_LIBS="$(call level_libs,$(1),$(POWER_DELAY_CORNER))" TXRS_ODB=$(2) TXRS_SPEF=$(3) \
+	TXRS_LEVEL=$(1) TXRS_LIBS="$(call power_libs,$(1),$(POWER_DELAY_CORNER))" TXRS_ODB=$(2) TXRS_SPEF=$(3) \
 	  TXRS_NETLIST=$(POWER_TIMING)/$(1).v.new TXRS_SDF=$(POWER_TIMING)/$(1).sdf \
 	  $(call PNR,$(POWER_THREADS)) flow/power/sdf.tcl > $(POWER_TIMING)/sdf_$(1).log 2>&1 \
 	  || { tail -20 $(POWER_TIMING)/sdf_$(1).log; exit 1; }
@@ -106,9 +117,10 @@ $(POWER_TIMING)/txrs_top_hold.sv: $(POWER_TIMING)/txrs_top.v flow/power/clock_ho
 # Delay of every lane input after the lane clock at the lane's pin, from the top's routed timing in each
 # functional mode, for the lanes' replays.
 $(POWER)/lane_delays_%/stamp: $(POWER)/layout.stamp $(POWER_TIMING)/txrs_lane.v flow/power/lane_inputs.tcl \
-  flow/power/lane_delays.py constraints/txrs_top/%.sdc
+  flow/power/lane_delays.py constraints/txrs_top/%.sdc constraints/$(POWER_TOP_CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
-	TXRS_LIBS="$(call level_libs,txrs_top,$(POWER_DELAY_CORNER))" TXRS_ODB=$(POWER_TOP_DB) TXRS_SPEF=$(POWER_TOP_SPEF) \
+	TXRS_LIBS="$(call power_libs,txrs_top,$(POWER_DELAY_CORNER))" TXRS_ODB=$(POWER_TOP_DB) TXRS_SPEF=$(POWER_TOP_SPEF) \
+	  TXRS_SDC=$(TXRS_CONSTRAINTS)/$(POWER_TOP_CONSTRAINTS)/$*.sdc \
 	  TXRS_MODE=$* TXRS_LANES="$(POWER_LANES)" TXRS_OUT=$(@D)/arrivals.txt \
 	  $(call PNR,$(POWER_THREADS)) flow/power/lane_inputs.tcl > $(@D)/arrivals.log 2>&1 \
 	  || { tail -20 $(@D)/arrivals.log; exit 1; }
@@ -117,7 +129,7 @@ $(POWER)/lane_delays_%/stamp: $(POWER)/layout.stamp $(POWER_TIMING)/txrs_lane.v 
 	touch $@
 
 POWER_NETLISTS := $(POWER_CELLS) $(POWER_TIMING)/txrs_top.v $(POWER_TIMING)/txrs_lane.v macros/fakeregfile_128x64.sv
-POWER_BENCH := $(PACKAGE) tb/txrs_tb_pkg.sv tb/txrs_tb.sv
+POWER_BENCH := $(PACKAGE) $(POWER_TB)
 
 # The top's timed run: the top's netlist with its own delays, the lanes as their RTL. Only the top's own
 # cells and the FIFO macros take their activity from it. The bench's run stops at the end of the window and
@@ -130,8 +142,9 @@ $(POWER)/$(1)/activity.saif: $(POWER_CELLS) $(POWER_TIMING)/txrs_top.v $(POWER_T
 	mkdir -p $(POWER)/$(1)
 	{ timeout $(POWER_TIMEOUT) env time -f 'wall %e s' $(call POWER_SIM,txrs_tb timed_ports clock_hold,,$(5),$$@.new,txrs_tb.dut,$(3),0,$(POWER_TIMED_PRECISION)) \
 	  $(POWER_CELLS) $(POWER_TIMING)/txrs_top.v $(POWER_TIMING)/txrs_top_hold.sv macros/fakeregfile_128x64.sv \
-	  $(PACKAGE) $(LANE_FILES) tb/txrs_tb_pkg.sv tb/txrs_tb.sv tb/gate/timed_ports.sv \
-	  +test=$(2) +window_from_ns=$(3) +window_to_ns=$(4) +clock_hold_ns=$(POWER_TOP_HOLD_NS); echo "exit $$$$?"; } \
+	  $(PACKAGE) $(LANE_FILES) $(POWER_TB) tb/gate/timed_ports.sv \
+	  +test=$(2) +window_from_ns=$(3) +window_to_ns=$(4) +clock_hold_ns=$(POWER_TOP_HOLD_NS) $(POWER_PLUSARGS); \
+	  echo "exit $$$$?"; } \
 	  > $(POWER)/$(1)/sim.log 2>&1
 	$(call POWER_ANNOTATION,$(POWER)/$(1)/sim.log,$(POWER)/$(1)/annotation.txt)
 	grep -h '^timed ports: window\|^run \|^BENCH\|^wall\|^exit' $(POWER)/$(1)/sim.log
@@ -187,7 +200,8 @@ POWER_TB_$(1) := txrs_tb
 $(POWER)/$(1)/activity.saif: $(POWER_NETLISTS) $(POWER_BENCH) tb/gate/lane_ports.sv
 	mkdir -p $(POWER)/$(1)/lanes
 	{ timeout $(POWER_TIMEOUT) env time -f 'wall %e s' $(call POWER_SIM,txrs_tb lane_ports,,,$$@.new,txrs_tb.dut,0,0) \
-	  $(POWER_NETLISTS) $(POWER_BENCH) tb/gate/lane_ports.sv +test=$(2) +lane_ports=$(POWER)/$(1)/lanes; \
+	  $(POWER_NETLISTS) $(POWER_BENCH) tb/gate/lane_ports.sv +test=$(2) +lane_ports=$(POWER)/$(1)/lanes \
+	  $(POWER_PLUSARGS); \
 	  echo "exit $$$$?"; } > $(POWER)/$(1)/sim.log 2>&1
 	: > $(POWER)/$(1)/annotation.txt
 	grep -h '^run \|^BENCH\|^FIGURE\|^lane ports\|^wall\|^exit' $(POWER)/$(1)/sim.log
@@ -254,7 +268,8 @@ $(POWER)/sources_pad_%/VDD.vsrc $(POWER)/sources_pad_%/VSS.vsrc: $(POWER)/layout
 $(POWER)/full_zero/tt/top_pad/facts.txt: $(POWER)/full_zero/tt/top/facts.txt $(POWER)/sources_pad_tt/VDD.vsrc
 	mkdir -p $(@D)
 	TXRS_LEVEL=txrs_top TXRS_MODE=full TXRS_CORNER=tt TXRS_SUPPLY=$(POWER_SUPPLY_tt) \
-	  TXRS_LIBS="$(call level_libs,txrs_top,tt)" TXRS_ODB=$(POWER_TOP_DB) TXRS_SPEF=$(POWER_TOP_SPEF) \
+	  TXRS_SDC=$(TXRS_CONSTRAINTS)/$(POWER_TOP_CONSTRAINTS)/full.sdc \
+	  TXRS_LIBS="$(call power_libs,txrs_top,tt)" TXRS_ODB=$(POWER_TOP_DB) TXRS_SPEF=$(POWER_TOP_SPEF) \
 	  TXRS_ACTIVITY=$(POWER)/full_zero/pins TXRS_SCOPE=txrs_tb/dut TXRS_LANE_POWER=$(POWER)/full_zero/tt/lane/lanes.txt \
 	  TXRS_MACRO_MW=$$(cat $(POWER)/sources_tt/macro_mw.txt) TXRS_SOURCES_VDD=$(POWER)/sources_pad_tt/VDD.vsrc \
 	  TXRS_SOURCES_VSS=$(POWER)/sources_pad_tt/VSS.vsrc TXRS_OUT=$(@D) \
@@ -270,19 +285,22 @@ power-feed: $(POWER)/full_zero/tt/top_pad/facts.txt
 # session takes the lanes' figures for its grid.
 define power_sessions
 $(POWER)/$(1)/$(3)/lane/facts.txt: $(POWER)/$(1)/pins/lanes.txt $(POWER)/layout.stamp flow/power/power.tcl \
-  constraints/txrs_lane/$(2).sdc
+  constraints/txrs_lane/$(2).sdc constraints/$(POWER_LANE_CONSTRAINTS)/$(2).sdc
 	mkdir -p $$(@D)
 	TXRS_LEVEL=txrs_lane TXRS_MODE=$(2) TXRS_CORNER=$(3) TXRS_SUPPLY=$(POWER_SUPPLY_$(3)) \
-	  TXRS_LIBS="$(call level_libs,txrs_lane,$(3))" TXRS_ODB=$(POWER_LANE_DB) TXRS_SPEF=$(POWER_LANE_SPEF) \
+	  TXRS_SDC=$(TXRS_CONSTRAINTS)/$(POWER_LANE_CONSTRAINTS)/$(2).sdc \
+	  TXRS_LIBS="$(call power_libs,txrs_lane,$(3))" TXRS_ODB=$(POWER_LANE_DB) TXRS_SPEF=$(POWER_LANE_SPEF) \
 	  TXRS_ACTIVITY=$(POWER)/$(1)/pins TXRS_SCOPE=$(POWER_TB_$(1))/dut TXRS_LANES="$(POWER_LANES)" TXRS_OUT=$$(@D) \
 	  env time -f 'wall %e s' $(call PNR,$(POWER_THREADS)) flow/power/power.tcl > $(POWER)/$(1)/$(3)/lane.log 2>&1 \
 	  || { tail -20 $(POWER)/$(1)/$(3)/lane.log; exit 1; }
 
 $(POWER)/$(1)/$(3)/top/facts.txt: $(POWER)/$(1)/$(3)/lane/facts.txt $(POWER)/$(1)/pins/txrs_top.saif \
-  $(POWER)/layout.stamp $(POWER)/sources_$(3)/VDD.vsrc flow/power/power.tcl constraints/txrs_top/$(2).sdc
+  $(POWER)/layout.stamp $(POWER)/sources_$(3)/VDD.vsrc flow/power/power.tcl constraints/txrs_top/$(2).sdc \
+  constraints/$(POWER_TOP_CONSTRAINTS)/$(2).sdc
 	mkdir -p $$(@D)
 	TXRS_LEVEL=txrs_top TXRS_MODE=$(2) TXRS_CORNER=$(3) TXRS_SUPPLY=$(POWER_SUPPLY_$(3)) \
-	  TXRS_LIBS="$(call level_libs,txrs_top,$(3))" TXRS_ODB=$(POWER_TOP_DB) TXRS_SPEF=$(POWER_TOP_SPEF) \
+	  TXRS_SDC=$(TXRS_CONSTRAINTS)/$(POWER_TOP_CONSTRAINTS)/$(2).sdc \
+	  TXRS_LIBS="$(call power_libs,txrs_top,$(3))" TXRS_ODB=$(POWER_TOP_DB) TXRS_SPEF=$(POWER_TOP_SPEF) \
 	  TXRS_ACTIVITY=$(POWER)/$(1)/pins TXRS_SCOPE=$(POWER_TB_$(1))/dut TXRS_LANE_POWER=$(POWER)/$(1)/$(3)/lane/lanes.txt \
 	  TXRS_MACRO_MW=$$$$(cat $(POWER)/sources_$(3)/macro_mw.txt) TXRS_SOURCES_VDD=$(POWER)/sources_$(3)/VDD.vsrc \
 	  TXRS_SOURCES_VSS=$(POWER)/sources_$(3)/VSS.vsrc TXRS_OUT=$$(@D) \
@@ -350,7 +368,7 @@ POWER_PROFILE_TO_NS := 100
 POWER_PROFILE_TIMEOUT := 1200
 POWER_PROFILE_TOP_SDF := txrs_tb.dut=$(POWER_TIMING)/txrs_top_sim.sdf
 POWER_PROFILE_LANE_SDF := $(foreach lane,$(POWER_LANES),txrs_tb.dut.$(lane)=$(POWER_TIMING)/txrs_lane_sim.sdf)
-POWER_PROFILE_BENCH := tb/txrs_tb_pkg.sv tb/txrs_tb.sv tb/gate/timed_ports.sv \
+POWER_PROFILE_BENCH := $(POWER_TB) tb/gate/timed_ports.sv \
   $(POWER_TIMING)/txrs_top_hold.sv +test=workload +window_from_ns=0 +window_to_ns=$(POWER_PROFILE_TO_NS) \
   +clock_hold_ns=$(POWER_TOP_HOLD_NS)
 POWER_PROFILE_WHOLE := $(POWER_NETLISTS) $(PACKAGE) $(POWER_PROFILE_BENCH)

@@ -14,7 +14,7 @@ if {$level eq "txrs_top"} {
 } else {
   set ::txrs_lane_mode $mode
 }
-read_sdc $::env(TXRS_CONSTRAINTS)/$level/$mode.sdc
+read_sdc $::env(TXRS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(TXRS_SPEF)
 
@@ -25,6 +25,7 @@ puts $facts "level $level"
 puts $facts "mode $mode"
 puts $facts "corner $::env(TXRS_CORNER)"
 puts $facts "supply_v $::env(TXRS_SUPPLY)"
+puts $facts "constraints $::env(TXRS_SDC)"
 
 # activity of one instance of the simulation, and the annotation count behind it
 proc read_activity {scope file} {
