@@ -349,11 +349,13 @@ power-stability:
 # The same tables from zero-delay runs of every mode: the whole workload of each bench run, and the shift
 # pattern without delays. Glitches are not counted, as in the sign-off command's own power.
 POWER_ZERO_RUNS := $(addsuffix _zero,$(POWER_MODES))
+# A configuration that the sign-off command has not judged has no figures to compare, and sets this empty.
+POWER_ZERO_COMPARE ?= --compare full_zero
 .PHONY: power-zero
 power-zero:
 	$(MAKE) --no-print-directory -j $(POWER_SIM_JOBS) $(foreach run,$(POWER_ZERO_RUNS),$(POWER)/$(run)/activity.saif)
 	$(MAKE) --no-print-directory -j $(POWER_JOBS) $(foreach run,$(POWER_ZERO_RUNS),$(POWER_SESSIONS_$(run)))
-	$(POWER_TABLE) --modes $(POWER_MODES) --run-suffix _zero --compare full_zero --output $(POWER)/power_zero.rst \
+	$(POWER_TABLE) --modes $(POWER_MODES) --run-suffix _zero $(POWER_ZERO_COMPARE) --output $(POWER)/power_zero.rst \
 	  --summary $(POWER)/summary_zero.txt
 	cat $(POWER)/summary_zero.txt
 
