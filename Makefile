@@ -959,6 +959,7 @@ include tools/seeds.mk
 include tools/g15_bench.mk
 include flow/power/power.mk
 include flow/g15/g15.mk
+include flow/g15/reports.mk
 
 # slack of the take bits and of the macros' read enables on the routed 1.0 top and on the ECO's, each mode and
 # corner in a session of its own
