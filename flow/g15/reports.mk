@@ -44,7 +44,18 @@ G15_SWITCH_SEEDS := 1 2 3
 G15_SWITCH_JOBS := 2
 G15_SWITCH_MIN_PHASE_PS := 333.34
 G15_SWITCH_CELLS := $(G15_SWITCH)/cells/timed_cells.v
-G15_SWITCH_BENCH := $(G15_BENCH) tb/switch/switch_monitor.sv
+G15_SWITCH_MONITOR := $(G15_SWITCH)/tb/switch/switch_monitor.sv
+G15_SWITCH_BENCH := $(G15_BENCH) $(G15_SWITCH_MONITOR)
+
+# The locked monitor prints its bound before the mux probe has read +min_phase_ps, so its first line gives the
+# default of 370.37 ps while 333.34 ps is checked. The copy reads the plusarg where it prints the bound.
+$(G15_SWITCH_MONITOR): tb/switch/switch_monitor.sv eco/g15/switch_monitor.patch
+	rm -rf $(G15_SWITCH)/tb
+	mkdir -p $(G15_SWITCH)
+	cp --parents tb/switch/switch_monitor.sv $(G15_SWITCH)/
+	patch -d $(G15_SWITCH) -p1 --fuzz=0 --no-backup-if-mismatch < eco/g15/switch_monitor.patch > $(G15_SWITCH)/patch.log 2>&1 \
+	  || { cat $(G15_SWITCH)/patch.log; exit 1; }
+	! grep -v '^patching file ' $(G15_SWITCH)/patch.log
 
 $(G15_SWITCH_CELLS): tb/gate/cell_models.py tb/switch/timed_cells.py
 	python3 tb/gate/cell_models.py --models $(ASAP7_DIR)/verilog/stdcell --output $(@D)/cells.v
