@@ -556,3 +556,13 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - 0 cells added or removed, 2 resized, 3 moved, 8 nets rerouted
      - release_1_3.rst, eco2.rst
+   * - g15 reports
+     - txrs_top
+     - speed grade g15's own reports on its routed lane and ECO 2 top after the timing ECO, at the grade's constraints: flat timing and clock reports, switch runs with three seeds (SS MISS by 10 fs, FF PASS), scan flush and four-state, equivalence, cell and layout checks, power and IR drop by mode at zero delay (top VDD 2.01%, MISS); latency not run
+     - -19.75 (flat)
+     - -576.30 (flat)
+     - +3.01 (flat, FF)
+     - not judged
+     - not run
+     - 46,633 cells in the top, 32.8% of the placeable area
+     - g15_reports.rst
