@@ -585,7 +585,8 @@ include flow/flat/flat.mk
 # the clock reports of both functional modes from the flat sessions of the routed top and lanes
 $(HANDOFF)/clocks_%.txt: $(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/%_$(corner)/report.txt) scripts/clock_report.py
 	mkdir -p $(@D)
-	python3 scripts/clock_report.py --run $(FLAT_RUN) --modes $* --corners $(FLAT_CORNERS) --output $@.new
+	python3 scripts/clock_report.py --run $(FLAT_RUN) --modes $* --corners $(FLAT_CORNERS) --constraints $(FLAT_CONSTRAINTS) \
+	  --output $@.new
 	mv $@.new $@
 
 # The rate-switch test's table, from the runs at both corners. A run that misses the rule fails make switch but
@@ -981,6 +982,7 @@ include tools/seeds.mk
 include tools/g15_bench.mk
 include flow/power/power.mk
 include flow/g15/g15.mk
+include flow/g15/reports.mk
 
 # slack of the take bits and of the macros' read enables on the routed 1.0 top and on the ECO's, each mode and
 # corner in a session of its own
