@@ -471,7 +471,7 @@ lef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
 lib: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)))
 sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 clock-reports: $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt
-handoff: handoff-views handoff-eco1 handoff-eco2
+handoff: handoff-views handoff-eco1 handoff-eco2 g15-handoff
 handoff-views: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF)/switch_test.rst handoff-check
 
 $(HANDOFF)/txrs_lane/txrs_lane.%: $(HANDOFF_LANE_RESULTS)/6_final.%

@@ -187,3 +187,16 @@ signoff-g15-lane: g15-lane $(G15)/tb.stamp $(ECO2)/rtl.stamp
 	$(SIGNOFF) run signoff/txrs_lane_g15.toml -j 8 --record --out $(BUILD)/signoff/txrs_lane_g15
 signoff-g15-top: g15-top $(G15)/design.json $(ECO2)/synth.v
 	$(SIGNOFF) run signoff/txrs_top_g15.toml -j 8 --record --out $(BUILD)/signoff/txrs_top_g15
+
+# the glitch-free mux's clk_dac_a and clk_dac_b paths on the grade's top, timed from the SDF arcs as ECO 2's
+# derivation times them (specification, section Clock trees): the ECO keeps the mux's cells and nets, but not the
+# wires beside them
+G15_TRIM := $(G15)/trim
+$(G15_TRIM)/parasitics.txt: $(G15_TOP_FINAL)/6_final.spef
+	mkdir -p $(@D)
+	echo "g15=$<" > $@
+$(foreach corner,ss ff,$(eval $(call mux_trim_rule,$(G15_TRIM)/g15_$(corner).txt,$(G15_TOP_FINAL)/6_final.odb,$(MUX_TRIM)/chosen.txt,$(G15_TRIM)/parasitics.txt,$(corner))))
+.PHONY: g15-mux
+g15-mux: $(G15_TRIM)/g15_ss.txt $(G15_TRIM)/g15_ff.txt scripts/mux_trim.py
+	python3 scripts/mux_trim.py table --ss $(G15_TRIM)/g15_ss.txt --ff $(G15_TRIM)/g15_ff.txt --output $(G15_TRIM)/g15.txt
+	cat $(G15_TRIM)/g15.txt

@@ -182,3 +182,24 @@ g15-power: $(G15_TOP_FINAL)/6_final.odb $(G15_TOP_SPEF) $(G15_LANE_FINAL)/6_fina
 	$(MAKE) --no-print-directory $(G15_KEEP) power-zero $(G15_POWER_VARIABLES)
 	grep -q '^POWER TABLES WRITTEN: ' $(G15_POWER)/summary_zero.txt
 	! grep ': MISS$$' $(G15_POWER)/summary_zero.txt
+
+# hand-off of the grade: the views of both levels from the grade's layouts and constraints, written and read back
+# as the release's are, with the clock reports of the grade's flat sessions and the rate-switch table of seed 1
+G15_HANDOFF := $(G15)/handoff
+G15_HANDOFF_SWITCH := $(G15)/handoff_switch
+G15_HANDOFF_VARIABLES = HANDOFF=$(G15_HANDOFF) HANDOFF_TOP_RESULTS=$(G15_TOP_FINAL) HANDOFF_LANE_RESULTS=$(G15_LANE_FINAL) \
+  HANDOFF_LANE_VIEWS=$(G15_LANE_VIEWS) HANDOFF_GRADE=_g15 HANDOFF_PERIOD=$(G15_PERIOD_PS) $(G15_FLAT_VARIABLES) \
+  SWITCH=$(G15_HANDOFF_SWITCH) SWITCH_DB=$(G15_TOP_FINAL)/6_final.odb HANDOFF_SWITCH_PENDING=switch.txrs_top_g15.phase
+.PHONY: g15-handoff
+g15-handoff: g15-flat g15-switch
+	mkdir -p $(G15_HANDOFF_SWITCH)
+	for corner in ss ff; do \
+	  test -s $(G15_SWITCH)/run_$${corner}_seed1/report.txt || exit 1; \
+	  ln -sfn $(abspath $(G15_SWITCH))/run_$${corner}_seed1 $(G15_HANDOFF_SWITCH)/run_$$corner; \
+	done
+	$(MAKE) --no-print-directory $(G15_KEEP) handoff-views $(G15_HANDOFF_VARIABLES)
+
+# the grade's own reports in a release: every report above, the mux path's arcs, the seed campaign on the grade's
+# bench and the violation classes of both layouts
+.PHONY: g15-scripts
+g15-scripts: g15-reports g15-mux bench-seeds-g15 $(G15)/classes/lane_eco.txt $(G15)/classes/top_eco.txt
