@@ -556,6 +556,36 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - 0 cells added or removed, 2 resized, 3 moved, 8 nets rerouted
      - release_1_3.rst, eco2.rst
+   * - g15_base
+     - txrs_lane, txrs_top
+     - speed grade g15, step 1: the released routed lane and ECO 2's routed top timed at the grade's constraints with no change (sign-off command, timing only)
+     - -58.5 (lane), -46.8 (top)
+     - -43,930 (lane), -3,694 (top)
+     - +9.2 (lane), +2.2 (top)
+     - as released
+     - as released
+     - as released
+     - g15_closure.rst
+   * - g15_lane_eco
+     - txrs_lane
+     - speed grade g15, step 2: the timing ECO on the routed lane (make g15-lane); sign-off command on timing, frozen and, in full, every check but the bench's
+     - +9.5
+     - 0
+     - +8.6
+     - not run (incremental)
+     - 0
+     - 4,442 buffers added, 14,282 resized, SLVT 27.4%
+     - g15_closure.rst
+   * - g15_top_eco
+     - txrs_top
+     - speed grade g15, step 2: the timing ECO on ECO 2's routed top with the grade's lane (make g15-top), after four settings runs; sign-off command PASS on slack in every mode and corner, the bench's resets run the only miss
+     - met (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - not run (incremental)
+     - 0
+     - 992 buffers added, 1,038 resized, SLVT 11.7%
+     - g15_closure.rst
    * - g15 reports
      - txrs_top
      - speed grade g15's own reports on its routed lane and ECO 2 top after the timing ECO, at the grade's constraints: flat timing and clock reports, switch runs with three seeds (SS MISS by 10 fs, FF PASS), scan flush and four-state, equivalence, cell and layout checks, power and IR drop by mode at zero delay (top VDD 2.01%, MISS); latency not run

@@ -15,6 +15,22 @@ txrs_lane,setup_slack_ns,0.015586
 txrs_lane,synth_cells,55597
 txrs_lane,timed_endpoints,74853
 txrs_lane,wire_length_um,361177
+txrs_lane_g15,bench_cycles,8036
+txrs_lane_g15,bench_dac_samples_per_cycle,128
+txrs_lane_g15,bench_steady_from_ns,501
+txrs_lane_g15,bench_steady_to_ns,2498
+txrs_lane_g15,cell_area_um2,10421.7
+txrs_lane_g15,core_area_um2,14316.4
+txrs_lane_g15,die_area_um2,14900.8
+txrs_lane_g15,excepted_endpoints,0
+txrs_lane_g15,exceptions,2
+txrs_lane_g15,hold_slack_ns,0.008597
+txrs_lane_g15,period_ns,0.66667
+txrs_lane_g15,power_mw,91.0114
+txrs_lane_g15,setup_slack_ns,0.009462
+txrs_lane_g15,synth_cells,55597
+txrs_lane_g15,timed_endpoints,74853
+txrs_lane_g15,wire_length_um,374054
 txrs_top,bench_cycles,8027
 txrs_top,bench_dac_samples_per_cycle,128
 txrs_top,bench_steady_from_ns,547
