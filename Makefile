@@ -605,19 +605,22 @@ $(HANDOFF)/switch_test.rst: $(SWITCH)/run_ss/report.txt $(SWITCH)/run_ff/report.
 # reports that the command does not make. It runs outside CI.
 .PHONY: signoff signoff-lane signoff-top signoff-scripts layout-check-routed
 # Three phases: every layout, view and netlist that a configuration names, one build at a time; the sign-off
-# command on each configuration, SIGNOFF_PARALLEL of them side by side (each on eight threads), which only run
-# the command since their inputs are built; then the project's own reports. Each phase runs whatever the one
-# before left failed, and the target fails if any phase did.
+# command on each configuration, the lanes' before the tops', SIGNOFF_PARALLEL of them side by side (each on eight
+# threads), which only run the command since their inputs are built; then the project's own reports. Each phase
+# runs whatever the one before left failed, and the target fails if any phase did.
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LAYOUTS = lane-route $(LANE)/final.def $(LANE)/final.gds top-route $(TOP)/final.def $(TOP)/final.gds \
   eco1 $(ECO1)/design.json signoff/txrs_top_eco1.frozen.toml eco2 $(ECO2)/design.json $(ECO2)/synth.v \
   signoff/txrs_top_eco2.frozen.toml $(G15_SIGNOFF_LAYOUTS)
-SIGNOFF_CONFIGS := signoff-lane signoff-top signoff-eco1 signoff-eco2 signoff-g15-lane signoff-g15-top
+# The lanes' configurations go first: each top's check of its levels reads its lane's run, which must have ended.
+SIGNOFF_LANES := signoff-lane signoff-g15-lane
+SIGNOFF_TOPS := signoff-top signoff-eco1 signoff-eco2 signoff-g15-top
 SIGNOFF_REPORTS := signoff-scripts eco1-scripts eco2-scripts g15-scripts
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_CONFIGS) || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LANES) || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_TOPS) || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) || status=1; \
 	exit $$status
 signoff-scripts: layout-check-routed check-exceptions flat scan-flush-lane scan-flush-top fourstate switch-corners \
