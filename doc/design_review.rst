@@ -261,6 +261,51 @@ findings".
      - The step and comments are corrected in version 2; the variety floor and the per-seed pinning stay as they
        are and are listed as weaknesses.
 
+Reading of the switch monitor patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/g15/switch_monitor.patch`` was read after the grade's rate-switch runs had used it, by a reader who had no
+part in it. The reader built the copy with its make rule, compared it with the locked monitor, and ran the
+simulator on a small stub bench with both monitors, but ran no layout or netlist target. The verdict is "accept
+with findings".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 40
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+   * - S1
+     - The copy differs from the locked monitor by one statement and a comment. The printed bound is now the one
+       enforced: on the stub, the locked monitor printed 370.37 ps while it enforced 333.34 ps, and the copy
+       printed 333.34 ps. A missing plusarg leaves 370.37 ps printed and enforced, which fails every phase, and a
+       looser value prints as given and is refused by the report and table scripts.
+     - none
+     - None needed.
+   * - S2
+     - The make rule gives ``+min_phase_ps=333.34`` as a literal, not from the grade's period. A changed period
+       would fail the table rather than pass.
+     - low
+     - Listed as a weakness.
+   * - S3
+     - The locked release monitor has the same print race: on the stub, a loosened ``+min_phase_ps=300`` printed
+       370.37 ps and passed the report script, whose guard reads only that line. No release target passes the
+       plusarg, and the switch table checks the phases against its own bound.
+     - low
+     - Listed as a weakness of the locked bench; no recorded result is affected.
+   * - S4
+     - The specification and integration notes gave the bound as 333.33 ps, which would let the 333.33 ps phases
+       pass that the runs count as a miss, and the copy of the monitor was not named in the specification.
+     - medium
+     - The specification gives 333.335 ps, held as 333.34 ps at the runs' 10 fs step, and names the copy with its
+       reason (section Speed grade g15, subsection Testbench at the grade); the integration notes follow.
+   * - S5
+     - The make file's comment called the report script a table script.
+     - low
+     - Corrected.
+
 Coverage at release
 -------------------
 

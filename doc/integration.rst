@@ -1038,7 +1038,8 @@ mode, port and port budget is the release's. Its limits of use:
   118 at 0.75, 119 at 0.6 and 120 at 0.5 to 0.55; 117 at step 0.9 is taken only at rare phases. The reduced rate is
   as released.
 * The DAC output budget stays 300 ps at full rate, so the DAC must take data 300 ps before the next clk_dac_a edge
-  at 666.67 ps. The rate switch keeps every phase at the mux output at least half the grade's period, 333.33 ps.
+  at 666.67 ps. The rate switch must keep every phase at the mux output at least half the grade's period, which the
+  rate-switch runs hold as 333.34 ps at their 10 fs step (figures in the README).
 * A host that cannot write in every clk_host cycle at the largest step will underflow the FIFO: at step 0.9 the
   host may stall up to 3.5% of its cycles, and at the limit not at all.
 * The grade's hand-off views come from its own layouts and constraints (``make g15-handoff``, section Hand-off

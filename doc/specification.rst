@@ -743,7 +743,7 @@ signing off beside it. This section gives what differs.
      - the same
    * - shortest phase at the mux output in the rate-switch test
      - 370.37 ps
-     - 333.33 ps, half the grade's period (the mux's rise and fall balance does not depend on the period)
+     - 333.335 ps, half the grade's period, held as 333.34 ps at the rate-switch runs' 10 fs step (the mux's rise and fall balance does not depend on the period)
    * - crossing bounds
      - one period of the faster clock
      - the same rule: 666.67 ps wherever clk_dac_a is the faster clock, so host to lane is 666.67 ps
@@ -835,10 +835,15 @@ share, 0 in place of 5%, since ``bopending`` needs 0.032 words/ns of surplus ove
 which caps the share at 1.2%; a clk_host start phase and holds of 0 to 15 clk_host cycles before the host starts or
 resumes, drawn from the seed, which give the seeds their variety back at no cost in supply; and the full-rate column
 of the largest-depth run (116) and its top step, 0.93266, the step limit at the simulator's clocks, which round each
-half period to 1 ps. It removes or loosens no check. The
-copy's derivations, its listed misses and the reader's findings are in the run record Testbench at speed grade
-g15 and in the design review, section Speed grade g15. The grade's sign-off bench and the seed campaign of every directed run use the
-copy.
+half period to 1 ps. It removes or loosens no check. The copy's derivations, its listed misses and the reader's
+findings are in the run record Testbench at speed grade g15 and in the design review, section Speed grade g15. The
+grade's sign-off bench and the seed campaign of every directed run use the copy.
+
+The grade's rate-switch runs also use a copy of the switch monitor, made by ``eco/g15/switch_monitor.patch``. The
+locked monitor prints its bound before the mux probe has read ``+min_phase_ps``, so at the grade its first line
+would give the released 370.37 ps while 333.34 ps is checked, and the switch table refuses that header. The copy
+reads the plusarg where the bound is printed. This is neither stimulus nor a clock-derived value, but it changes
+only the printed line and no check (design review, section Speed grade g15).
 
 Closure
 ~~~~~~~

@@ -37,7 +37,7 @@ g15-flat: $(G15_TOP_NETLIST) $(G15_TOP_SPEF) $(G15_LANE_NETLIST) $(G15_LANE_SPEF
 
 # rate switch
 
-# The bench's copy runs clk_dac_a at the grade's period. The two table scripts round half of 666.67 ps apart
+# The bench's copy runs clk_dac_a at the grade's period. The report and table scripts round half of 666.67 ps apart
 # (333.33 and 333.34 ps), and the monitor must hold the one that both accept, so every phase is held to 333.34 ps.
 G15_SWITCH := $(G15_REPORTS)/switch
 G15_SWITCH_SEEDS := 1 2 3
