@@ -113,8 +113,9 @@ $(foreach corner,ss ff,$(eval $(call g15_switch_timing,$(corner))))
 $(foreach seed,$(G15_SWITCH_SEEDS),$(foreach corner,ss ff,$(eval $(call g15_switch_run,$(corner),$(seed)))))
 G15_SWITCH_REPORTS := $(foreach seed,$(G15_SWITCH_SEEDS),$(foreach corner,ss ff,$(G15_SWITCH)/run_$(corner)_seed$(seed)/report.txt))
 
-# a table for each seed, then the verdict: the target fails unless every run passes
-g15-switch: $(G15_TOP_FINAL)/6_final.odb $(G15_TOP_SPEF) $(G15_LANE_LIBS) $(G15)/tb.stamp
+# a table for each seed, then the verdict: the target fails unless every run passes. The monitor's copy is a
+# prerequisite here too, since the runs' status is ignored and a failed copy would leave earlier reports judged.
+g15-switch: $(G15_TOP_FINAL)/6_final.odb $(G15_TOP_SPEF) $(G15_LANE_LIBS) $(G15)/tb.stamp $(G15_SWITCH_MONITOR)
 	-$(MAKE) --no-print-directory $(G15_KEEP) -k -j $(G15_SWITCH_JOBS) $(G15_SWITCH_REPORTS)
 	status=0; \
 	for seed in $(G15_SWITCH_SEEDS); do \
