@@ -264,10 +264,10 @@ findings".
 Reading of the switch monitor patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/g15/switch_monitor.patch`` was read after the grade's rate-switch runs had used it, by a reader who had no
-part in it. The reader built the copy with its make rule, compared it with the locked monitor, and ran the
-simulator on a small stub bench with both monitors, but ran no layout or netlist target. The verdict is "accept
-with findings".
+``eco/g15/switch_monitor.patch`` was read after the grade's rate-switch runs had used it, twice, by two readers
+who had no part in it. Each compared the copy with the locked monitor and ran the simulator on a small stub bench,
+and neither ran a layout or netlist target or saw a log of the grade's runs. Both verdicts are "accept with
+findings".
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +305,13 @@ with findings".
      - The make file's comment called the report script a table script.
      - low
      - Corrected.
+   * - S6
+     - ``g15-switch`` starts its runs with ``-k`` and ignores their status, and did not depend on the monitor's
+       copy: with a patch that no longer applies, the verdict would judge the reports of an earlier build (shown
+       with a small make file).
+     - medium
+     - The copy is now a prerequisite of ``g15-switch``. The same gap for the runs' other inputs (the SDF and
+       netlist of each corner) is listed as a weakness.
 
 Coverage at release
 -------------------
