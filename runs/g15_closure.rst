@@ -165,6 +165,54 @@ its own extraction (-2.27 ps by its last timing).
 The classes after rest on the flow's own extraction, which reads the top 8 to 11 ps worse than the sign-off
 command's (the fourth run: -9.03 ps own, met at sign-off).
 
+Sign-off of the grade
+---------------------
+
+In the release run of commit 403ed19 (``release_1_4.rst``), from an empty build folder, both ECOs gave the same
+layouts again and the sign-off command judged them:
+
+.. code-block:: text
+
+   SIGNOFF PASS txrs_lane_g15: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN txrs_top_g15 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, full, SS
+     - Setup, reduced, SS
+     - Setup, shift, SS
+     - Hold, FF
+     - Power
+     - IR drop
+   * - lane
+     - +9.5
+     - +123.9
+     - +2,085
+     - +8.6
+     - 91.0 mW
+     - 0.76%
+   * - top
+     - +2.7
+     - +73.5
+     - +220.6
+     - +2.2
+     - 588.7 mW
+     - 1.89%
+
+Every timing item of both configurations passes, in every mode and corner. The top's open items are one cause,
+the locked testbench's ``resets`` run at 666.67 ps (``signoff/pending``, design review, section Speed grade g15,
+finding T5). The flat timing of the top with its four lanes still misses in the full mode at SS (``g15_reports.rst``,
+section Flat timing): its worst endpoint is the output ``scan_out[2]`` (-25.15 ps), which carries nothing in the
+full mode. The constraints time it with 20 ps outside against a reference register, chosen at the mean clock
+arrival of the chain's clock. In the flat session that register lies in lane 1, so the launch and reference clock
+paths part near the root, and with the 5% derate the reference's early arrival is 426.1 ps (plus 22.9 ps of
+common-path pessimism removed) against the launch register's late 494.0 ps. The path takes 604 ps from the
+register's clock pin to the port, most of it in buffers across the die from ``u_loop.u_datapath.step_target[5]``. The other flat misses (NCO, bank and loop
+registers, to -2.79 ps) rest on the flow's extraction, which reads the top 8 to 11 ps worse than the sign-off
+command's.
+
 Steps 3 and 4
 -------------
 

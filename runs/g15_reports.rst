@@ -3,6 +3,11 @@ Reports of speed grade g15
 
 Speed grade g15 runs clk_dac_a at 666.67 ps (1.5 GHz) instead of 740.74 ps and keeps everything else as released. Its layouts are the lane after the grade's timing ECO and the ECO 2 top after the same ECO, with the RTL of ECO 2 and the bench copy that ``eco/g15/tb.patch`` makes (``runs/g15_bench.rst``). The grade's own reports are make targets in ``flow/g15/reports.mk``, each writing into ``build/g15/reports`` (power into ``build/power/g15``). ``make g15-reports`` runs them all. Each target was run once on its own, as listed below.
 
+The figures below come from the development build's runs, several on layouts from before the grade's final ECO.
+The release run of commit 403ed19 remade every one of these reports from a clean checkout on the grade's final
+layouts, and its figures, which the README gives, are in ``release_1_4.rst``: there the rate switch passes with
+every seed at SS and FF (333.34 ps), flat setup in the full mode at SS is -25.15 ps, and latency is 14 in every lane.
+
 Inputs
 ------
 

@@ -82,3 +82,20 @@ txrs_top_eco2,setup_slack_ns,0.027231
 txrs_top_eco2,synth_cells,21647
 txrs_top_eco2,timed_endpoints,48049
 txrs_top_eco2,wire_length_um,391902
+txrs_top_g15,bench_cycles,8036
+txrs_top_g15,bench_dac_samples_per_cycle,128
+txrs_top_g15,bench_steady_from_ns,501
+txrs_top_g15,bench_steady_to_ns,2498
+txrs_top_g15,cell_area_um2,6034.27
+txrs_top_g15,core_area_um2,90931.2
+txrs_top_g15,die_area_um2,92265.7
+txrs_top_g15,excepted_endpoints,27529
+txrs_top_g15,exceptions,42
+txrs_top_g15,hold_slack_ns,0.002226
+txrs_top_g15,max_delays_ns,8.10687
+txrs_top_g15,period_ns,0.66667
+txrs_top_g15,power_mw,588.689
+txrs_top_g15,setup_slack_ns,0.002737
+txrs_top_g15,synth_cells,21647
+txrs_top_g15,timed_endpoints,48049
+txrs_top_g15,wire_length_um,393910
