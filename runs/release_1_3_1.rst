@@ -33,15 +33,15 @@ December 2026 (UTC), of commit 403ed19, which also built the speed grade g15 (re
      - 0
    * - ``make -k signoff``
      - 19:30:51
-     - running at 23:45 (the grade's reports)
-     - see below
+     - 14,756 s
+     - 2 (below)
    * - ``signoff run signoff/txrs_top_eco2.toml --release -j 4 --out build/release_early/txrs_top_eco2``
      - 21:53:24
      - 4,327 s
      - 0
-   * - ``make -k handoff``
-     - not started at 23:45
-     -
+   * - ``make -k handoff``, beside the driver's three release runs into ``build/release``
+     - 23:36:47
+     - running when this record was written
      -
 
 The sign-off runs of ``make -k signoff`` ended at 21:43 (layouts 19:31 to 19:47, the two lanes' configurations to

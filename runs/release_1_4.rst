@@ -32,8 +32,8 @@ record gives what the run showed.
      - 0
    * - ``make -k signoff``
      - 19:30:51
-     - running at 23:45 (the grade's reports)
-     - see below
+     - 14,756 s
+     - 2 (below)
    * - ``signoff run signoff/txrs_lane_g15.toml --release -j 4 --out build/release_early/txrs_lane_g15``
      - 21:53:24
      - 2,832 s
@@ -46,9 +46,9 @@ record gives what the run showed.
      - 21:53:24
      - 4,327 s
      - 0
-   * - ``make -k handoff``
-     - not started at 23:45
-     -
+   * - ``make -k handoff``, beside the driver's three release runs into ``build/release``
+     - 23:36:47
+     - running when this record was written
      -
 
 The release runs of the three configurations were started by hand beside the project's reports of ``make -k
@@ -122,5 +122,9 @@ Not run or not met
 * ``g15-flat`` and ``g15-power`` fail, on the flat miss and the 2.01% drop above; the released tops' listed
   rate-switch misses fail ``switch-corners`` and ``eco1-switch`` as in release 1.3, so ``make -k signoff`` cannot
   exit 0.
-* ``make -k handoff``, with the grade's views, and the driver's own release runs had not started when this record
-  was written.
+* ``make -k signoff`` exited 2 after 4 h 6 min, over the four hours aimed at, on four targets: ``switch-corners``
+  and ``eco1-switch`` (the released tops' listed misses), ``g15-flat`` and ``g15-power``. The classes after the
+  grade's ECOs, by the flow's own extraction, came out as in ``g15_closure.rst``: ``VIOLATIONS lane_eco: 0
+  endpoints``, ``VIOLATIONS top_eco: 157 endpoints``.
+* ``make -k handoff``, with the grade's views, and the driver's own release runs were still running when this
+  record was written.
