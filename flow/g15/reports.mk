@@ -185,14 +185,16 @@ g15-power: $(G15_TOP_FINAL)/6_final.odb $(G15_TOP_SPEF) $(G15_LANE_FINAL)/6_fina
 	! grep ': MISS$$' $(G15_POWER)/summary_zero.txt
 
 # hand-off of the grade: the views of both levels from the grade's layouts and constraints, written and read back
-# as the release's are, with the clock reports of the grade's flat sessions and the rate-switch table of seed 1
+# as the release's are, with the clock reports of the grade's flat sessions and the rate-switch table of seed 1.
+# The hand-off's own sub-make times the flat sessions that its clock reports need, as the release's does, so the
+# flat slack verdict (g15-flat) stays a report of its own and does not hold back the views.
 G15_HANDOFF := $(G15)/handoff
 G15_HANDOFF_SWITCH := $(G15)/handoff_switch
 G15_HANDOFF_VARIABLES = HANDOFF=$(G15_HANDOFF) HANDOFF_TOP_RESULTS=$(G15_TOP_FINAL) HANDOFF_LANE_RESULTS=$(G15_LANE_FINAL) \
   HANDOFF_LANE_VIEWS=$(G15_LANE_VIEWS) HANDOFF_GRADE=_g15 HANDOFF_PERIOD=$(G15_PERIOD_PS) $(G15_FLAT_VARIABLES) \
   SWITCH=$(G15_HANDOFF_SWITCH) SWITCH_DB=$(G15_TOP_FINAL)/6_final.odb HANDOFF_SWITCH_PENDING=switch.txrs_top_g15.phase
 .PHONY: g15-handoff
-g15-handoff: g15-flat g15-switch
+g15-handoff: g15-switch
 	mkdir -p $(G15_HANDOFF_SWITCH)
 	for corner in ss ff; do \
 	  test -s $(G15_SWITCH)/run_$${corner}_seed1/report.txt || exit 1; \
