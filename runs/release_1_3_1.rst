@@ -41,8 +41,8 @@ December 2026 (UTC), of commit 403ed19, which also built the speed grade g15 (re
      - 0
    * - ``make -k handoff``, beside the driver's three release runs into ``build/release``
      - 23:36:47
-     - running when this record was written
-     -
+     - 1,523 s
+     - 2 (the grade's hand-off, ``release_1_4.rst``)
 
 The sign-off runs of ``make -k signoff`` ended at 21:43 (layouts 19:31 to 19:47, the two lanes' configurations to
 20:19, the four tops' to 21:43). The release run of ECO 2 was then started by hand, beside the project's reports,
@@ -70,6 +70,19 @@ target); ECO 2's six runs ``SWITCH PASS``; flat timing of the ECO 2 top setup +1
 ``EQUIVALENT (exit 0)``; ``fifo_unit: 8 passed``, ``fifo_unit_broken: 24 passed``; ``SEEDS PASS: 220 passed, 0
 failed`` on the ECO 1 and ECO 2 RTL and ``199 passed, 11 failed`` on the frozen RTL (the expected misses);
 ``mutant15 proof: PASS``.
+
+The hand-offs of releases 1.0, 1.1 and 1.3 read back as in release 1.3, the first two with their listed MISS
+tables as OPEN lines:
+
+.. code-block:: text
+
+   OPEN switch_test.rst: MISS at SS (shortest high 370.05 ps, low 370.69 ps, 0 lane cycles) and MISS at FF (shortest high 370.25 ps, low 370.49 ps, 0 lane cycles) against 370.37 ps and 200 lane cycles
+   HANDOFF PASS: 0 failures          (release 1.0's views, build/handoff)
+   OPEN switch_test.rst: MISS at SS (shortest high 370.36 ps, low 370.38 ps, 0 lane cycles) and MISS at FF (shortest high 370.34 ps, low 370.40 ps, 0 lane cycles) against 370.37 ps and 200 lane cycles
+   HANDOFF PASS: 0 failures          (release 1.1's views, build/eco1/handoff)
+   HANDOFF PASS: 0 failures          (release 1.3's views, build/eco2/handoff)
+
+``make -k handoff`` exited 2 on the grade's hand-off alone.
 
 Layouts
 -------

@@ -48,8 +48,13 @@ record gives what the run showed.
      - 0
    * - ``make -k handoff``, beside the driver's three release runs into ``build/release``
      - 23:36:47
-     - running when this record was written
-     -
+     - 1,523 s
+     - 2
+   * - ``make -k g15-handoff`` again in the same build, with commit 329f10c's ``flow/g15/reports.mk`` (not part of
+       the release run)
+     - 00:09
+     - 360 s
+     - 2
 
 The release runs of the three configurations were started by hand beside the project's reports of ``make -k
 signoff``, once every sign-off run of that target had ended, into folders of their own, so that their verdicts
@@ -126,5 +131,23 @@ Not run or not met
   and ``eco1-switch`` (the released tops' listed misses), ``g15-flat`` and ``g15-power``. The classes after the
   grade's ECOs, by the flow's own extraction, came out as in ``g15_closure.rst``: ``VIOLATIONS lane_eco: 0
   endpoints``, ``VIOLATIONS top_eco: 157 endpoints``.
-* ``make -k handoff``, with the grade's views, and the driver's own release runs were still running when this
-  record was written.
+* The grade's hand-off. In the release run ``g15-handoff`` waited on ``g15-flat``, whose verdict fails on the flat
+  miss, so make wrote none of the grade's views (releases 1.0, 1.1 and 1.3 gave HANDOFF PASS,
+  ``release_1_3_1.rst``). Commit 329f10c lets the hand-off's own sub-make time the flat sessions that its clock
+  reports need, as the release hand-off does. Run again in the same build with that change, it wrote and read back
+  every view (both levels' GDS, LEF, Liberty and SDC of three modes at three corners, netlist, SPEF and database,
+  both clock reports, the switch table) and failed on one item:
+
+  .. code-block:: text
+
+     FAIL txrs_top: database_full_ss.log of txrs_top: worst setup -2.79 ps, hold +15.32 ps
+     PASS switch_test.rst: PASS at SS (shortest high 333.34 ps, low 333.34 ps, 0 lane cycles) and PASS at FF (shortest high 333.34 ps, low 333.34 ps, 0 lane cycles) against 333.34 ps and 200 lane cycles
+     HANDOFF FAIL: 1 failures
+
+  The read-back times the handed-off top with the handed-off SPEF, the flow's extraction, which reads the top 8 to
+  11 ps worse than the sign-off command's (+2.7 ps there). The top's timing ECO closed to the sign-off command's
+  figure with a margin of 3 ps, not to the flow's extraction, so the views that integration would time give
+  -2.79 ps at the NCO's bank gate (``u_nco.u_bank_gate.u_icg/ENA``), the same endpoints as the flat misses other
+  than the scan output. Closing it needs the top's ECO again with a margin that covers the flow's extraction,
+  then the grade's sign-off and a release run; none was run.
+* The driver's own release runs into ``build/release``: RELEASE_DRIVER_LINES
