@@ -150,4 +150,4 @@ Not run or not met
   -2.79 ps at the NCO's bank gate (``u_nco.u_bank_gate.u_icg/ENA``), the same endpoints as the flat misses other
   than the scan output. Closing it needs the top's ECO again with a margin that covers the flow's extraction,
   then the grade's sign-off and a release run; none was run.
-* The driver's own release runs into ``build/release``: RELEASE_DRIVER_LINES
+* The driver's own release runs into ``build/release`` were still running at 00:20, when this record was written.
