@@ -82,7 +82,8 @@ tables as OPEN lines:
    HANDOFF PASS: 0 failures          (release 1.1's views, build/eco1/handoff)
    HANDOFF PASS: 0 failures          (release 1.3's views, build/eco2/handoff)
 
-``make -k handoff`` exited 2 on the grade's hand-off alone.
+``make -k handoff`` exited 2 on the grade's hand-off alone. The driver's own release run of ECO 2, into ``build/release``, gave ``SIGNOFF PASS
+txrs_top_eco2: 31 passed`` again (4,497 s, exit 0).
 
 Layouts
 -------

@@ -150,4 +150,7 @@ Not run or not met
   -2.79 ps at the NCO's bank gate (``u_nco.u_bank_gate.u_icg/ENA``), the same endpoints as the flat misses other
   than the scan output. Closing it needs the top's ECO again with a margin that covers the flow's extraction,
   then the grade's sign-off and a release run; none was run.
-* The driver's own release runs into ``build/release`` were still running at 00:20, when this record was written.
+* The driver's own release runs into ``build/release``, beside ``make -k handoff``, gave the same verdicts as the
+  runs started by hand: ``txrs_lane_g15`` PASS (29 passed, 2,750 s, exit 0), ``txrs_top_g15`` FAIL (27 passed;
+  failed: bench, coverage, mutants, gatesim; 4,239 s, exit 1), ``txrs_top_eco2`` PASS (31 passed, 4,497 s, exit
+  0). The driver ended at 00:51:44 with exit 1.
