@@ -110,7 +110,10 @@
       "+test=rateswitch",
       "+test=loopclose",
       "+test=bosnap",
-      "+test=rxfreeze"
+      "+test=rxfreeze",
+      "+test=ahbcut",
+      "+test=rxrate",
+      "+test=rxrate_closed"
     ]
   },
   "spec": "doc/specification.rst",

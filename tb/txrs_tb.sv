@@ -1562,6 +1562,149 @@ module txrs_tb;
       fail($sformatf("UPDATES with the loop open went from 0x%08x to 0x%08x", value, expected));
   endtask
 
+  // A bus reset that falls inside the data phase of a LOCK_THRESH access, while the master holds that phase
+  // through the reset. The phase is taken as the master takes it, at each rising clk_ahb edge, from values held
+  // 10 ps before the edge. It completes at the first edge with ahb_hreadyout high, which can be the first edge
+  // of the reset, and is cut when the slave is in reset at an edge before that. A cut phase must end in a
+  // two-cycle ERROR after the release.
+  task automatic ahb_cut_trial(input bit write, input logic [31:0] wdata, input real offset_ns, input real hold_ns,
+                               output bit cut, output bit okay, output logic [31:0] rdata, output string outcome);
+    bit completed = 1'b0;
+    bit in_reset = 1'b0;
+    bit error_first = 1'b0;
+    int guard = 0;
+
+    @(negedge clk_ahb);
+    ahb_hsel = 1'b1;
+    ahb_haddr = ADDR_LOCK_THRESH;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = wdata;
+    #(period_ahb / 2.0 - 0.01);
+    checks++;
+    if (ahb_hready !== 1'b1) fail("ahbcut: address phase to LOCK_THRESH not accepted");
+    @(posedge clk_ahb);
+
+    fork
+      begin
+        #(offset_ns);
+        rst_ahb_n = 1'b0;
+      end
+      begin
+        @(negedge clk_ahb);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      begin
+        while (!completed && !in_reset) begin
+          @(negedge clk_ahb);
+          #(period_ahb / 2.0 - 0.01);
+          in_reset = rst_ahb_n !== 1'b1;
+          completed = ahb_hreadyout === 1'b1;
+          okay = ahb_hresp === 1'b0;
+          rdata = ahb_hrdata;
+          @(posedge clk_ahb);
+        end
+      end
+    join
+    #(hold_ns);
+    rst_ahb_n = 1'b1;
+    cut = !completed;
+    outcome = pick(okay, "completed with OKAY", "completed with ERROR");
+    if (!cut) return;
+
+    // the response to the cut phase, taken in the middle of each clk_ahb cycle as the master takes it
+    okay = 1'b0;
+    forever begin
+      @(negedge clk_ahb);
+      if (ahb_hreadyout === 1'b1) break;
+      if (ahb_hresp === 1'b1) error_first = 1'b1;
+      if (++guard > 200) begin
+        outcome = "no response";
+        fail($sformatf("ahbcut: %s cut by a bus reset %0.2f ns into its data phase got no response in 200 clk_ahb cycles",
+                       pick(write, "write", "read"), offset_ns));
+        return;
+      end
+    end
+    checks++;
+    if (ahb_hresp !== 1'b1) begin
+      outcome = "OKAY";
+      fail($sformatf("ahbcut: %s cut by a bus reset %0.2f ns into its data phase answered OKAY (hrdata 0x%08x) %0d cycles after the release",
+                     pick(write, "write", "read"), offset_ns, ahb_hrdata, guard));
+    end else if (!error_first) begin
+      outcome = "one-cycle ERROR";
+      fail($sformatf("ahbcut: %s cut by a bus reset %0.2f ns into its data phase got an ERROR of one cycle",
+                     pick(write, "write", "read"), offset_ns));
+    end else begin
+      outcome = "ERROR";
+    end
+    @(posedge clk_ahb);
+  endtask
+
+  task automatic run_ahbcut();
+    logic [31:0] value, old_value, pattern;
+    int cut_writes = 0;
+    int cut_reads = 0;
+    int landed = 0;
+    int trials = 0;
+    real offset_ns, hold_ns;
+    bit write, cut, okay;
+    logic [31:0] rdata;
+    string outcome;
+    bring_up(1'b1);
+    wait_running(2000);
+
+    old_value = LOCK_THRESH_RESET;
+    while ((cut_writes < 24 || cut_reads < 12) && trials < 120) begin
+      write = cut_writes < 24;
+      if (!write && cut_reads == 0) begin
+        old_value = 32'h0200_0000 | (next_random() & 32'h00FF_FFFF);
+        reg_write(ADDR_LOCK_THRESH, old_value);
+      end
+      pattern = 32'h0100_0000 | (next_random() & 32'h00FF_FFFF);
+
+      // cut 0.05 to 13.95 ns into the data phase, off the clock edges, and held 8 to 16 ns
+      offset_ns = 0.05 + 0.1 * real'(next_random() % 140);
+      hold_ns = 8.03 + 0.1 * real'(next_random() % 80);
+      ahb_cut_trial(write, pattern, offset_ns, hold_ns, cut, okay, rdata, outcome);
+      trials++;
+
+      // a normal access after each release, which also shows whether a write landed
+      repeat (2) @(negedge clk_ahb);
+      reg_read(ADDR_LOCK_THRESH, value);
+      checks++;
+      if (!write && value !== old_value)
+        fail($sformatf("ahbcut: LOCK_THRESH 0x%08x after a read cut by a bus reset, expected 0x%08x", value, old_value));
+      if (write && value !== old_value && value !== pattern)
+        fail($sformatf("ahbcut: LOCK_THRESH 0x%08x after a write cut by a bus reset, neither 0x%08x nor 0x%08x",
+                       value, old_value, pattern));
+
+      // a phase that completed with OKAY, before the reset or at its first edge, must have done its access
+      if (!cut && okay && write && value !== pattern)
+        fail($sformatf("ahbcut: write completed with OKAY ahead of a bus reset %0.2f ns into its data phase, but LOCK_THRESH is 0x%08x, not 0x%08x",
+                       offset_ns, value, pattern));
+      if (!cut && okay && !write && rdata !== old_value)
+        fail($sformatf("ahbcut: read completed with OKAY before a bus reset returned 0x%08x, not 0x%08x", rdata, old_value));
+      reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+      $display("  ahbcut trial %0d: %s reset %0.2f ns into the data phase for %0.2f ns, %s%s", trials,
+               pick(write, "write", "read"), offset_ns, hold_ns, outcome,
+               pick(write && cut, pick(value === pattern, ", written", ", not written"), ""));
+      if (cut && write) begin
+        cut_writes++;
+        if (value === pattern) landed++;
+      end
+      if (cut && !write) cut_reads++;
+      old_value = value;
+    end
+    checks++;
+    if (cut_writes < 24 || cut_reads < 12)
+      fail($sformatf("ahbcut: %0d writes and %0d reads cut in %0d trials, 24 and 12 needed", cut_writes, cut_reads, trials));
+    $display("  ahbcut: %0d cut writes (%0d landed) and %0d cut reads in %0d trials", cut_writes, landed, cut_reads, trials);
+    reference.check_outputs();
+  endtask
+
   task automatic run_latency();
     logic [31:0] steps [3];
     steps[0] = 32'h8000_0000;
@@ -2070,6 +2213,88 @@ module txrs_tb;
     reference.check_outputs();
   endtask
 
+  // STEP_EFF in interval cycles 800 to 900, after the strobe of cycle 768
+  task automatic expect_step_after_strobe(logic [31:0] expected, string where);
+    logic [31:0] step;
+    wait_interval(800, 900);
+    reg_read(ADDR_STEP_EFF, step);
+    expect_equal($sformatf("rxrate: STEP_EFF %s", where), step, expected);
+  endtask
+
+  // A rate write and a STEP_REDUCED write while rst_rx_n is held. Both land in interval cycles 300 to 400,
+  // ahead of the target of cycle 640, so each must reach the step at that interval's strobe. With the loop
+  // closed, the target adds the correction that the freeze holds, which the bench has from the last update.
+  localparam logic [31:0] RXRATE_FULL = 32'hE666_6666;
+  localparam logic [31:0] RXRATE_REDUCED = 32'hCDAB_CCD3;
+  localparam logic [31:0] RXRATE_NEW = 32'hD288_1C77;
+
+  task automatic run_rxrate(bit closed);
+    logic [31:0] values [8];
+    logic [31:0] status;
+    logic signed [127:0] held;
+    bring_up(1'b1);
+    rx_increment = rx_rate(RXRATE_FULL, 60.0);
+    wait_running(2000);
+    write_step(1'b0, RXRATE_FULL);
+    write_step(1'b1, RXRATE_REDUCED);
+    held = 0;
+    if (closed) begin
+      write_gains(1'b0, TEST_GAIN_P, TEST_GAIN_I);
+      update_window();
+      read_loop(values);
+      loop_sync(values);
+      set_ctrl(CTRL_LOOP_EN);
+      loop_model.reload_mark = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        loop_interval(1'b1, $sformatf("rxrate before the receive reset %0d", n), values);
+        track_step(loop_model.step_eff, 1'b1);
+      end
+
+      // the last update before the reset, whose target the strobe of its interval applies
+      loop_interval(1'b1, "rxrate before the receive reset", values);
+      schedule_step(loop_model.step_eff);
+      held = loop_model.corr;
+      checks++;
+      if (held == 0) fail("rxrate: the loop held no correction before the receive reset");
+    end else begin
+      next_interval(300, 600);
+    end
+
+    // receive reset held from after the update over the next strobes
+    rst_rx_n = 1'b0;
+    next_interval(300, 400);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("rxrate: STATUS.frozen while rst_rx_n is held", status & STATUS_FROZEN, STATUS_FROZEN);
+
+    wait_interval(300, 400);
+    switch_rate(1'b1);
+    schedule_step(step_target(RXRATE_REDUCED, held));
+    rx_increment = rx_rate(RXRATE_NEW, 60.0, 1'b1);
+    expect_step_after_strobe(step_target(RXRATE_REDUCED, held), "at the strobe after the rate write");
+    next_interval(800, 900);
+    expect_step_after_strobe(step_target(RXRATE_REDUCED, held), "one interval later");
+
+    next_interval(300, 400);
+    write_step(1'b1, RXRATE_NEW);
+    schedule_step(step_target(RXRATE_NEW, held));
+    expect_step_after_strobe(step_target(RXRATE_NEW, held), "at the strobe after the STEP_REDUCED write");
+
+    // released after the strobe: the first update is a reload, and the target follows it
+    wait_interval(950, 1000);
+    rst_rx_n = 1'b1;
+    if (closed) begin
+      loop_model.reload_mark = 1'b1;
+      loop_interval(1'b1, "rxrate after the receive reset", values);
+      expect_step_after_strobe(loop_model.step_eff, "after the first update after the release");
+      schedule_step(loop_model.step_eff);
+    end else begin
+      next_interval(800, 900);
+      expect_step_after_strobe(RXRATE_NEW, "after the first update after the release");
+    end
+    wait_lane_cycles(400);
+    reference.check_outputs();
+  endtask
+
   // loop vectors of the model, one update per interval, no host traffic
   localparam int MAX_UPDATES = 128;
   int loop_updates = 70;
@@ -2228,7 +2453,8 @@ module txrs_tb;
                             "switchpend", "bomax",
                             "rateswitch", "loopclose", "bosnap", "bocarry", "bocarry_reduced", "rxfreeze", "switch20",
                             "merged", "bopending",
-                            "steplate", "w1c"})) begin
+                            "steplate", "w1c",
+                            "ahbcut", "rxrate", "rxrate_closed"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
@@ -2250,6 +2476,7 @@ module txrs_tb;
   initial begin #0; if (test_name == "buildout") begin run_buildout(); finish_run(); end end
   initial begin #0; if (test_name == "underflow") begin run_underflow(); finish_run(); end end
   initial begin #0; if (test_name == "ahb") begin run_ahb(); finish_run(); end end
+  initial begin #0; if (test_name == "ahbcut") begin run_ahbcut(); finish_run(); end end
   initial begin #0; if (test_name == "loop") begin run_loop(); finish_run(); end end
   initial begin #0; if (test_name == "latency") begin run_latency(); finish_run(); end end
   initial begin #0; if (test_name == "switchpend") begin run_switchpend(); finish_run(); end end
@@ -2260,6 +2487,8 @@ module txrs_tb;
   initial begin #0; if (test_name == "bocarry") begin run_bocarry(1'b0); finish_run(); end end
   initial begin #0; if (test_name == "bocarry_reduced") begin run_bocarry(1'b1); finish_run(); end end
   initial begin #0; if (test_name == "rxfreeze") begin run_rxfreeze(); finish_run(); end end
+  initial begin #0; if (test_name == "rxrate") begin run_rxrate(1'b0); finish_run(); end end
+  initial begin #0; if (test_name == "rxrate_closed") begin run_rxrate(1'b1); finish_run(); end end
   initial begin #0; if (test_name == "switch20") begin run_switch20(); finish_run(); end end
   initial begin #0; if (test_name == "merged") begin run_merged(); finish_run(); end end
   initial begin #0; if (test_name == "bopending") begin run_bopending(); finish_run(); end end

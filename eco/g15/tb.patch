@@ -118,7 +118,7 @@
  
    task automatic run_bomax();
      logic [31:0] bo_before, status, fill;
-@@ -2218,6 +2247,7 @@
+@@ -2443,6 +2472,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      void'($value$plusargs("seed=%d", seed));
      random_state = seed;

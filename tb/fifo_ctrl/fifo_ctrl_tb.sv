@@ -25,6 +25,13 @@ module fifo_ctrl_tb;
     return value ^ (value >> 1);
   endfunction
 
+  function automatic pointer_t from_gray(pointer_t code);
+    pointer_t value;
+    value[P-1] = code[P-1];
+    for (int i = P - 2; i >= 0; i--) value[i] = value[i+1] ^ code[i];
+    return value;
+  endfunction
+
   // words from b forward to a
   function automatic int ahead(pointer_t a, pointer_t b);
     pointer_t distance;
@@ -122,6 +129,97 @@ module fifo_ctrl_tb;
     end
   endfunction
 
+  // Synchronizer bits of the design, reported by a watcher bound into every sync_bit, so that the crossing
+  // checks find each Gray bus that clk_host synchronizes without knowing its name. A bus is the set of bits in
+  // one generate block, and it counts as crossing into clk_host once its bits have had eight clock edges each
+  // and clk_host was high at every one.
+  localparam int MAX_BUSES = 8;
+
+  int bus_number [string];
+  string bus_name [MAX_BUSES];
+  int buses = 0;
+  int bus_bits [MAX_BUSES];
+  int bus_edges [MAX_BUSES];
+  int bus_off_host [MAX_BUSES];
+  pointer_t bus_in [MAX_BUSES];
+  pointer_t bus_out [MAX_BUSES];
+  pointer_t last_bus_in [MAX_BUSES];
+  pointer_t last_bus_out [MAX_BUSES];
+
+  function automatic int add_sync_bit(string path);
+    string block;
+    int index = 0;
+    int cut = -1;
+    int dots = 0;
+    int bus;
+
+    // the watcher's path ends in .u_sync.watch, below the generate block and its index
+    for (int i = path.len() - 1; i >= 0 && dots < 2; i--) begin
+      if (path[i] == ".") begin
+        dots++;
+        cut = i;
+      end
+    end
+    block = path.substr(0, cut - 1);
+    for (int i = block.len() - 1; i >= 0; i--) begin
+      if (block[i] == "[") begin
+        index = block.substr(i + 1, block.len() - 2).atoi();
+        block = block.substr(0, i - 1);
+        break;
+      end
+    end
+    if (!bus_number.exists(block)) begin
+      if (buses == MAX_BUSES || index >= P) begin
+        fail("gray_step", $sformatf("synchronizer %s not taken into the crossing checks", path));
+        return -1;
+      end
+      bus_number[block] = buses;
+      bus_name[buses] = block;
+      bus_bits[buses] = 0;
+      bus_edges[buses] = 0;
+      bus_off_host[buses] = 0;
+      bus_in[buses] = '0;
+      bus_out[buses] = '0;
+      last_bus_in[buses] = '0;
+      last_bus_out[buses] = '0;
+      buses++;
+    end
+    bus = bus_number[block];
+    bus_bits[bus]++;
+    return bus * P + index;
+  endfunction
+
+  function automatic void sync_input(int id, logic value);
+    if (id >= 0) bus_in[id / P][id % P] = value;
+  endfunction
+
+  function automatic void sync_output(int id, logic value);
+    if (id >= 0) bus_out[id / P][id % P] = value;
+  endfunction
+
+  function automatic void sync_edge(int id);
+    if (id < 0) return;
+    bus_edges[id / P]++;
+    if (clk_host !== 1'b1) bus_off_host[id / P]++;
+  endfunction
+
+  function automatic bit host_bus(int bus);
+    return bus_bits[bus] == P && bus_edges[bus] >= 8 * P && bus_off_host[bus] == 0;
+  endfunction
+
+  // the read pointer as the host side receives it: the sum of the codes that cross
+  function automatic pointer_t crossing_copy();
+    pointer_t sum = '0;
+    for (int bus = 0; bus < buses; bus++) if (host_bus(bus)) sum += from_gray(bus_in[bus]);
+    return sum;
+  endfunction
+
+  function automatic int host_buses();
+    int count = 0;
+    for (int bus = 0; bus < buses; bus++) count += int'(host_bus(bus));
+    return count;
+  endfunction
+
   // clocks, each half period drawn within 2% of nominal
 
   task automatic run_lane_clock();
@@ -150,8 +248,9 @@ module fifo_ctrl_tb;
   int host_quiet = 0;
   int host_cycles_checked = 0;
   bit first_write_due = 1'b0;
-  logic [P-1:0] last_host_gray = '0;
-  pointer_t last_host_read = '0;
+  int lane_quiet = 0;
+  pointer_t write_pointer_before = '0;
+  pointer_t host_copy_seen = '0;
 
   always @(posedge clk_host) begin
     logic host_valid;
@@ -189,24 +288,34 @@ module fifo_ctrl_tb;
       first_write_due = 1'b0;
     end
 
-    // pointer crossing as clk_host receives it
+    // the host's copy of the read pointer as host_fill shows it, one edge after it was used
+    host_copy_seen = write_pointer_before - host_fill;
+    write_pointer_before = write_pointer;
+
+    // pointer crossing as clk_host receives it, on every synchronized bus
     if (host_quiet >= 2) begin
       host_cycles_checked++;
-      if ($countones(dut.read_gray_host ^ last_host_gray) > 1) begin
-        fail("host_gray_step", $sformatf("read pointer code at clk_host went from %b to %b",
-             last_host_gray, dut.read_gray_host));
-      end
-      if (ahead(dut.read_pointer_host, last_host_read) > 1) begin
-        fail("host_step", $sformatf("host's copy of the read pointer went from %0d to %0d",
-             last_host_read, dut.read_pointer_host));
+      for (int bus = 0; bus < buses; bus++) begin
+        if (!host_bus(bus)) continue;
+        if ($countones(bus_out[bus] ^ last_bus_out[bus]) > 1) begin
+          fail("host_gray_step", $sformatf("code of %s at clk_host went from %b to %b", bus_name[bus],
+               last_bus_out[bus], bus_out[bus]));
+        end
+        if (ahead(from_gray(bus_out[bus]), from_gray(last_bus_out[bus])) > 1) begin
+          fail("host_step", $sformatf("copy of %s at clk_host went from %0d to %0d", bus_name[bus],
+               from_gray(last_bus_out[bus]), from_gray(bus_out[bus])));
+        end
       end
       if (ahead(write_pointer, dut.read_pointer_host) > 128) begin
         fail("host_fill", $sformatf("write pointer %0d minus the host's copy of the read pointer %0d is %0d, outside 0..128",
              write_pointer, dut.read_pointer_host, ahead(write_pointer, dut.read_pointer_host)));
       end
+      if (host_quiet >= 3 && lane_quiet >= 4 && ahead(dut.read_pointer, host_copy_seen) > 128) begin
+        fail("host_behind_read", $sformatf("host_fill %0d puts the host's copy of the read pointer at %0d, ahead of the read pointer %0d",
+             host_fill, host_copy_seen, dut.read_pointer));
+      end
     end
-    last_host_gray = dut.read_gray_host;
-    last_host_read = dut.read_pointer_host;
+    for (int bus = 0; bus < buses; bus++) last_bus_out[bus] = bus_out[bus];
     host_quiet = (host_rst_n && lane_rst_host_n && write_clear_n) ? host_quiet + 1 : 0;
   end
 
@@ -225,7 +334,7 @@ module fifo_ctrl_tb;
   // the lane cycle that has just ended
   logic s_carry, s_request, s_switch, s_clear;
   logic s_readable, s_armed, s_running, s_pending, s_underflow, s_realign, s_taken;
-  pointer_t s_write_lane, s_read, s_copy, s_gray;
+  pointer_t s_write_lane, s_read, s_copy, s_pointer, s_gray;
   logic [15:0] s_count;
   logic c_read, c_take, c_underflow;
   logic e_pending, e_running;
@@ -236,11 +345,9 @@ module fifo_ctrl_tb;
   pointer_t prev_write_lane = '0;
   pointer_t prev_read = '0;
   pointer_t prev_copy = '0;
-  pointer_t prev_gray = '0;
   logic [6:0] prev_depth = BO_DEPTH_RESET;
   pointer_t last_word = '0;
   logic have_word = 1'b0;
-  int lane_quiet = 0;
   int lane_cycles_checked = 0;
   int takes = 0;
 
@@ -269,7 +376,8 @@ module fifo_ctrl_tb;
     s_clear = underflow_clear;
     s_write_lane = dut.write_pointer_lane;
     s_read = dut.read_pointer;
-    s_copy = dut.crossing_pointer;
+    s_copy = crossing_copy();
+    s_pointer = dut.crossing_pointer;
     s_gray = dut.crossing_gray;
     s_readable = dut.readable;
     s_armed = dut.take_armed;
@@ -315,12 +423,30 @@ module fifo_ctrl_tb;
     // assertions of every lane cycle
     if (lane_quiet >= 4) begin
       lane_cycles_checked++;
-      if ($countones(s_gray ^ prev_gray) > 1 || s_gray != to_gray(s_copy)) begin
-        fail("gray_step", $sformatf("crossing code went from %b to %b, pointer copy %0d", prev_gray, s_gray, s_copy));
+      if (s_gray != to_gray(s_pointer)) begin
+        fail("gray_step", $sformatf("crossing code %b is not the Gray code of the pointer copy %0d", s_gray, s_pointer));
       end
-      if (s_copy != prev_copy + pointer_t'(prev_copy != prev_read)) begin
+      for (int bus = 0; bus < buses; bus++) begin
+        if (!host_bus(bus)) continue;
+        if ($countones(bus_in[bus] ^ last_bus_in[bus]) > 1) begin
+          fail("gray_step", $sformatf("code into %s went from %b to %b", bus_name[bus], last_bus_in[bus], bus_in[bus]));
+        end
+        if (ahead(from_gray(bus_in[bus]), from_gray(last_bus_in[bus])) > 1) begin
+          fail("copy_follow", $sformatf("code into %s stepped from %0d to %0d", bus_name[bus],
+               from_gray(last_bus_in[bus]), from_gray(bus_in[bus])));
+        end
+      end
+      if (prev_copy == prev_read ? s_copy != prev_copy :
+          ahead(s_copy, prev_copy) < 1 || ahead(s_copy, prev_copy) > ahead(prev_read, prev_copy)) begin
         fail("copy_follow", $sformatf("crossing copy went from %0d to %0d with the read pointer at %0d",
              prev_copy, s_copy, prev_read));
+      end
+
+      // after a re-seat the copy must close the gap by a word a cycle at least, whatever the step
+      if (ahead(prev_read, prev_copy) >= 2 && ahead(prev_read, prev_copy) <= 128 && ahead(s_read, prev_read) <= 1 &&
+          ahead(s_read, s_copy) > ahead(prev_read, prev_copy) - 1) begin
+        fail("copy_close", $sformatf("crossing copy %0d words behind the read pointer, %0d the cycle before",
+             ahead(s_read, s_copy), ahead(prev_read, prev_copy)));
       end
       if (ahead(s_read, s_copy) > 128) begin
         fail("copy_behind_read", $sformatf("crossing copy %0d is ahead of the read pointer %0d", s_copy, s_read));
@@ -380,7 +506,7 @@ module fifo_ctrl_tb;
     prev_write_lane = s_write_lane;
     prev_read = s_read;
     prev_copy = s_copy;
-    prev_gray = s_gray;
+    for (int bus = 0; bus < buses; bus++) last_bus_in[bus] = bus_in[bus];
     prev_depth = depth;
     lane_quiet = (lane_rst_n && host_rst_lane_n && host_rst_n && lane_rst_host_n && write_clear_n) ? lane_quiet + 1 : 0;
 
@@ -1132,6 +1258,98 @@ module fifo_ctrl_tb;
              depth, count_before, s_count, carries));
   endtask
 
+  // case 9: a re-seat of about a hundred words at a step just below one word a cycle, then a take at a large
+  // BO_DEPTH, which needs the host side to refill the skipped words
+
+  task automatic case_reseat_refill();
+    int first;
+    int original;
+    int cycles = 0;
+    int carries = 0;
+    int moved = 0;
+    int take_cycle = 0;
+    int caught = -1;
+    int second = -1;
+    bit taken = 1'b0;
+    pointer_t word;
+    pointer_t target;
+    pointer_t recent [16];
+
+    begin_case("9", "re-seat of about a hundred words at a step near one, then a take at BO_DEPTH 100", first);
+    ensure_running("c9_refill");
+    original = int'(depth);
+    step = 65535;
+    host_mode = HOST_FREE;
+    while (!(s_carry && c_found >= 100) && cycles < 4000) begin
+      @(cycle_done);
+      cycles++;
+    end
+    if (cycles >= 4000) fail("c9_refill", "the fill did not reach 100 words");
+    wait_cycles(200);
+
+    @(negedge clk);
+    depth = 7'(BO_DEPTH_MIN);
+    request_plan = 1'b1;
+    while (!taken && carries < 200) begin
+      @(cycle_done);
+      if (!s_carry) continue;
+      carries++;
+      if (c_take) begin
+        taken = 1'b1;
+        word = s_read;
+        target = c_target;
+        take_cycle = lane_cycle;
+      end
+    end
+    if (!taken) begin
+      fail("c9_refill", "no take at BO_DEPTH 4");
+    end else begin
+      @(cycle_done);
+      moved = ahead(s_read, word);
+      foreach (recent[i]) recent[i] = s_read;
+
+      // Within the re-seat plus 16 lane cycles the host's copy must reach the read pointer of 12 lane cycles
+      // before, which leaves the synchronizers and the registers behind them 12 cycles.
+      while (lane_cycle - take_cycle <= moved + 16 && caught < 0) begin
+        @(cycle_done);
+        recent[lane_cycle % 16] = s_read;
+        if (lane_cycle - 12 > take_cycle && ahead(host_copy_seen, recent[(lane_cycle - 12) % 16]) <= 128) begin
+          caught = lane_cycle - take_cycle;
+        end
+      end
+      if (caught < 0) begin
+        fail("c9_refill", $sformatf("re-seat of %0d words: %0d lane cycles after it host_fill puts the host's copy of the read pointer %0d words behind the read pointer of 12 cycles before",
+             moved, moved + 16, ahead(recent[(lane_cycle - 12) % 16], host_copy_seen)));
+      end
+    end
+
+    // the skipped words refilled, a take at a large BO_DEPTH
+    while (lane_cycle - take_cycle < 300) @(cycle_done);
+    @(negedge clk);
+    depth = 7'd100;
+    request_plan = 1'b1;
+    wait_cycles(2);
+    taken = 1'b0;
+    carries = 0;
+    while (!taken && carries < 8000) begin
+      @(cycle_done);
+      if (!s_carry) continue;
+      carries++;
+      take_rule("c9_take");
+      if (c_take) begin
+        taken = 1'b1;
+        second = lane_cycle - take_cycle;
+      end
+    end
+    if (!taken) fail("c9_take", $sformatf("no take at BO_DEPTH 100 in %0d carries, lane-side fill %0d", carries, st_fill));
+    @(negedge clk);
+    depth = 7'(original);
+    set_step();
+    wait_cycles(20);
+    end_case("9", first, $sformatf("re-seat forward by %0d words seen at clk_host %0d lane cycles after the take, take at BO_DEPTH 100 %0d lane cycles after it",
+             moved, caught, second));
+  endtask
+
   // run
 
   initial begin
@@ -1171,12 +1389,15 @@ module fifo_ctrl_tb;
     case_idle_take("6c", "take while not running, after a lane reset");
     pulse_reset(1'b0, 1'b1);
     case_idle_take("6d", "take while not running, after a host reset");
+    case_reseat_refill();
 
     foreach (failures_by_check[check]) begin
       $display("FAIL %s: %0d in all", check, failures_by_check[check]);
     end
-    $display("assertions checked in %0d lane cycles and %0d clk_host cycles, %0d takes",
+    if (host_buses() == 0) fail("gray_step", "no synchronized bus crosses into clk_host");
+    $display("assertions checked in %0d lane cycles and %0d clk_host cycles, %0d takes, buses into clk_host:",
              lane_cycles_checked, host_cycles_checked, takes);
+    for (int bus = 0; bus < buses; bus++) if (host_bus(bus)) $display("  %s", bus_name[bus]);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1184,5 +1405,23 @@ module fifo_ctrl_tb;
     end
     $finish;
   end
+
+  bind sync_bit fifo_sync_watch watch (.clk(clk), .async_in(async_in), .sync_out(sync_out));
+
+endmodule
+
+module fifo_sync_watch (
+  input logic clk,
+  input logic async_in,
+  input logic sync_out
+);
+
+  int id = -1;
+
+  initial id = fifo_ctrl_tb.add_sync_bit($sformatf("%m"));
+
+  always @(async_in) fifo_ctrl_tb.sync_input(id, async_in);
+  always @(sync_out) fifo_ctrl_tb.sync_output(id, sync_out);
+  always @(posedge clk) fifo_ctrl_tb.sync_edge(id);
 
 endmodule
