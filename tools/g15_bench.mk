@@ -28,9 +28,9 @@ $(G15)/tb.stamp: $(SEEDS_BENCH) $(G15_PATCH)
 
 $(G15_BENCH_FILES) $(G15)/tb/bench.f: $(G15)/tb.stamp
 
-# seed set g15: every run with the seeds of set eco2 on the ECO 2 RTL
+# seed set g15: every run with the seeds of set eco3 on the ECO 3 RTL
 # seeds_rules takes the bench from SEEDS_BENCH when it is called, so the copies stand in for it in this call only.
-SEEDS_G15_RUNS := $(SEEDS_ECO2_RUNS)
+SEEDS_G15_RUNS := $(SEEDS_ECO3_RUNS)
 
 # listed misses (runs/g15_bench.rst)
 # resets: rst_dac_n falls at 4,699.571 ns while clk_dac_b is high at reduced rate. The bench samples on clk_dac_a
@@ -91,7 +91,7 @@ endef
 
 SEEDS_RELEASED_BENCH := $(SEEDS_BENCH)
 SEEDS_BENCH := $(G15_BENCH_FILES)
-$(eval $(call seeds_rules,g15,$(ECO2_TOP_RTL),$(ECO2)/rtl.stamp tools/g15_bench.mk))
+$(eval $(call seeds_rules,g15,$(ECO3_TOP_RTL),$(ECO3)/rtl.stamp tools/g15_bench.mk))
 SEEDS_BENCH := $(SEEDS_RELEASED_BENCH)
 
 .PHONY: bench-seeds-g15 g15-check
@@ -105,19 +105,19 @@ G15_LOGS ?= $(SEEDS)/g15/$(SEEDS_MODE)/logs
 g15-check:
 	$(call g15_check,$(G15_LOGS))
 
-# The released bench on the ECO 2 RTL at the grade's period, where the runs below must fail. workload fails with
+# The released bench on the ECO 3 RTL at the grade's period, where the runs below must fail. workload fails with
 # about every other seed and passes with seed 3. Each failing run must end in the bench's own verdict, so a
 # time-out or a crash does not count as the failure.
 G15_UNPATCHED_RUNS := bosnap:1-4 buildout:1-4 loopclose:1-4 rxfreeze:1-4 workload:1-4 bomax:1-4
 G15_UNPATCHED_FAILS := bosnap:1-4 buildout:1-4 loopclose:1-4 rxfreeze:1-4 workload:1,2,4 bomax:1-4
 
 .PHONY: g15-bench-unpatched
-g15-bench-unpatched: $(call seeds_needs_$(SEEDS_MODE),eco2) scripts/bench_seeds.py
+g15-bench-unpatched: $(call seeds_needs_$(SEEDS_MODE),eco3) scripts/bench_seeds.py
 	rm -rf $(G15)/unpatched
 	python3 scripts/bench_seeds.py --jobs $(SEEDS_JOBS) --timeout $(SEEDS_TIMEOUT) --logs $(G15)/unpatched/logs \
 	  --table $(G15)/unpatched/table.txt $(addprefix --run ,$(G15_UNPATCHED_RUNS)) \
 	  $(addprefix --expect-fail ,$(G15_UNPATCHED_FAILS)) $(SEEDS_IGNORE_$(SEEDS_MODE)) \
-	  -- $(call seeds_command_$(SEEDS_MODE),eco2) +test={run} +seed={seed} +period_ns=$(G15_PERIOD)
+	  -- $(call seeds_command_$(SEEDS_MODE),eco3) +test={run} +seed={seed} +period_ns=$(G15_PERIOD)
 	@status=0; for log in $(G15)/unpatched/logs/*/seed_*.log; do \
 	  run=$$(basename $$(dirname $$log)); seed=$$(basename $$log .log | sed 's/^seed_//'); \
 	  if grep -q '^BENCH PASS$$' $$log; then \

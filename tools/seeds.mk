@@ -1,13 +1,13 @@
-# the top testbench over many seeds, on the frozen RTL and on the RTL of ECO 1 and of ECO 2
+# the top testbench over many seeds, on the frozen RTL and on the RTL of ECO 1, ECO 2 and ECO 3
 
-ifndef ECO1_RTL_DIR
-$(error tools/seeds.mk is included after the ECO 1 rules, which define ECO1_RTL_DIR)
+ifndef ECO3_RTL_DIR
+$(error tools/seeds.mk is included after the ECO 3 rules, which define ECO3_RTL_DIR)
 endif
 
 SEEDS := $(BUILD)/seeds
 SEEDS_RUNS := workload reduced resets buildout underflow ahb loop latency rateswitch loopclose bosnap bocarry \
   bocarry_reduced rxfreeze switch20 merged bopending steplate w1c \
-  switchpend bomax
+  switchpend bomax ahbcut rxrate rxrate_closed
 SEEDS_BENCH := $(filter tb/%,$(shell cat tb/bench.f))
 # +period_ns goes last on the command line, as in the sign-off command's runs
 SEEDS_PERIOD := 0.74074
@@ -32,13 +32,18 @@ SEEDS_IGNORE_fourstate :=
 # bopending then comes 37 carries after the bench's bound, as release 1.0 listed. ECO 1 mends it.
 # For the same reason the frozen RTL never takes bomax's build-out at the largest BO_DEPTH that the lane-side
 # fill reaches while running, with any seed.
-SEEDS_FROZEN_EXPECTED_FAILS := bopending:4 bomax:1-10
-SEEDS_ECO1_EXPECTED_FAILS :=
-SEEDS_ECO2_EXPECTED_FAILS :=
+# The RTL before ECO 3 answers a data phase cut by a bus reset with OKAY, and leaves the step as it stands when
+# CTRL.rate or a STEP register is written during a receive reset. ECO 3 mends both.
+SEEDS_BEFORE_ECO3_FAILS := ahbcut:1-10 rxrate:1-10 rxrate_closed:1-10
+SEEDS_FROZEN_EXPECTED_FAILS := bopending:4 bomax:1-10 $(SEEDS_BEFORE_ECO3_FAILS)
+SEEDS_ECO1_EXPECTED_FAILS := $(SEEDS_BEFORE_ECO3_FAILS)
+SEEDS_ECO2_EXPECTED_FAILS := $(SEEDS_BEFORE_ECO3_FAILS)
+SEEDS_ECO3_EXPECTED_FAILS :=
 
 SEEDS_FROZEN_RUNS := $(addsuffix :1-10,$(SEEDS_RUNS))
 SEEDS_ECO1_RUNS := $(foreach run,$(SEEDS_RUNS),$(run):$(if $(filter bopending,$(run)),1-20,1-10))
 SEEDS_ECO2_RUNS := $(SEEDS_ECO1_RUNS)
+SEEDS_ECO3_RUNS := $(SEEDS_ECO1_RUNS)
 
 # $(call seeds_rules,SET,RTL,PREREQUISITES)
 define seeds_rules
@@ -57,6 +62,7 @@ endef
 $(eval $(call seeds_rules,frozen,$(TOP_RTL),))
 $(eval $(call seeds_rules,eco1,$(ECO1_TOP_RTL),$(ECO1)/rtl.stamp))
 $(eval $(call seeds_rules,eco2,$(ECO2_TOP_RTL),$(ECO2)/rtl.stamp))
+$(eval $(call seeds_rules,eco3,$(ECO3_TOP_RTL),$(ECO3)/rtl.stamp))
 
 seeds_needs_binary = $(SEEDS)/$(1)/obj/txrs_tb
 seeds_needs_fourstate = $(SEEDS)/$(1)/files.f
@@ -72,8 +78,8 @@ define seeds_run
 	  -- $(call seeds_command_$(SEEDS_MODE),$(1)) +test={run} +seed={seed} +period_ns=$(SEEDS_PERIOD)
 endef
 
-.PHONY: bench-seeds bench-seeds-frozen bench-seeds-eco1 bench-seeds-eco2
-bench-seeds: bench-seeds-eco1 bench-seeds-frozen
+.PHONY: bench-seeds bench-seeds-frozen bench-seeds-eco1 bench-seeds-eco2 bench-seeds-eco3
+bench-seeds: bench-seeds-eco3 bench-seeds-frozen
 
 bench-seeds-frozen: $(call seeds_needs_$(SEEDS_MODE),frozen) scripts/bench_seeds.py
 	$(call seeds_run,frozen,$(SEEDS_FROZEN_RUNS),$(SEEDS_FROZEN_EXPECTED_FAILS))
@@ -84,14 +90,17 @@ bench-seeds-eco1: $(call seeds_needs_$(SEEDS_MODE),eco1) scripts/bench_seeds.py
 bench-seeds-eco2: $(call seeds_needs_$(SEEDS_MODE),eco2) scripts/bench_seeds.py
 	$(call seeds_run,eco2,$(SEEDS_ECO2_RUNS),$(SEEDS_ECO2_EXPECTED_FAILS))
 
-# The runs bocarry and bocarry_reduced on the ECO 1 RTL, then their checks seen failing: on copies of that RTL
+bench-seeds-eco3: $(call seeds_needs_$(SEEDS_MODE),eco3) scripts/bench_seeds.py
+	$(call seeds_run,eco3,$(SEEDS_ECO3_RUNS),$(SEEDS_ECO3_EXPECTED_FAILS))
+
+# The runs bocarry and bocarry_reduced on the ECO 3 RTL, then their checks seen failing: on copies of that RTL
 # with one fault each, and against vectors from a copy of the model with its old word count. Each patch's first
 # line names the failing line that its run must print.
 BOCARRY := $(SEEDS)/bocarry
 BOCARRY_SEEDS := 1-4
 BOCARRY_MODEL_PATCH := tb/broken/model_count_keeps_carry.patch
 
-# copies of the ECO 1 RTL as TARGET:RUN:PATCH, each checked by make bocarry-TARGET
+# copies of the ECO 3 RTL as TARGET:RUN:PATCH, each checked by make bocarry-TARGET
 BOCARRY_COPIES := broken:bocarry:nco_count_keeps_carry error:bocarry:loop_reload_mark_in_flight \
   integ:bocarry:loop_reload_clears_integ corr:bocarry:loop_reload_keeps_corr step:bocarry:nco_take_drops_step \
   discard:bocarry_reduced:loop_request_cycle_kept
@@ -104,14 +113,14 @@ bocarry_patch = tb/broken/$(word 3,$(subst :, ,$(1))).patch
 # Only the copied files wait for the copy, not the macro model that every set shares.
 define bocarry_copy_rules
 BOCARRY_PATCH_$(1) ?= $(2)
-BOCARRY_RTL_$(1) := $(patsubst $(ECO1_RTL_DIR)/%,$(BOCARRY)/$(1)/rtl/%,$(ECO1_TOP_RTL))
+BOCARRY_RTL_$(1) := $(patsubst $(ECO3_RTL_DIR)/%,$(BOCARRY)/$(1)/rtl/%,$(ECO3_TOP_RTL))
 
 $(BOCARRY)/$(1)/patch.stamp: FORCE
 	@flow/stamp.sh $$@ "" $$(BOCARRY_PATCH_$(1))
 
-$(BOCARRY)/$(1)/rtl.stamp: $(ECO1)/rtl.stamp $(BOCARRY)/$(1)/patch.stamp
+$(BOCARRY)/$(1)/rtl.stamp: $(ECO3)/rtl.stamp $(BOCARRY)/$(1)/patch.stamp
 	rm -rf $$(@D)/rtl
-	cp -r $(ECO1_RTL_DIR) $$(@D)/rtl
+	cp -r $(ECO3_RTL_DIR) $$(@D)/rtl
 	patch -d $$(@D) -p1 --quiet --no-backup-if-mismatch < $$(BOCARRY_PATCH_$(1))
 	touch $$@
 
@@ -144,18 +153,18 @@ endef
 
 $(foreach copy,$(BOCARRY_COPIES),$(eval $(call bocarry_copy_target,$(call bocarry_target,$(copy)),$(call bocarry_run,$(copy)))))
 
-.PHONY: bench-bocarry bocarry-eco1 bocarry-oldmodel
-bench-bocarry: bocarry-eco1 $(foreach copy,$(BOCARRY_COPIES),bocarry-$(call bocarry_target,$(copy))) bocarry-oldmodel
+.PHONY: bench-bocarry bocarry-eco3 bocarry-oldmodel
+bench-bocarry: bocarry-eco3 $(foreach copy,$(BOCARRY_COPIES),bocarry-$(call bocarry_target,$(copy))) bocarry-oldmodel
 
-bocarry-eco1: $(SEEDS)/eco1/obj/txrs_tb scripts/bench_seeds.py
-	rm -rf $(BOCARRY)/eco1
+bocarry-eco3: $(SEEDS)/eco3/obj/txrs_tb scripts/bench_seeds.py
+	rm -rf $(BOCARRY)/eco3
 	python3 scripts/bench_seeds.py --jobs $(SEEDS_JOBS) --timeout $(SEEDS_TIMEOUT) \
-	  --logs $(BOCARRY)/eco1/logs --table $(BOCARRY)/eco1/table.txt --run bocarry:$(BOCARRY_SEEDS) \
+	  --logs $(BOCARRY)/eco3/logs --table $(BOCARRY)/eco3/table.txt --run bocarry:$(BOCARRY_SEEDS) \
 	  --run bocarry_reduced:$(BOCARRY_SEEDS) $(SEEDS_IGNORE_binary) \
-	  -- $(SEEDS)/eco1/obj/txrs_tb +test={run} +seed={seed} +period_ns=$(SEEDS_PERIOD)
+	  -- $(SEEDS)/eco3/obj/txrs_tb +test={run} +seed={seed} +period_ns=$(SEEDS_PERIOD)
 
 # the old model must also fail the model's own tests of the word count
-bocarry-oldmodel: $(SEEDS)/eco1/obj/txrs_tb $(BOCARRY_MODEL_PATCH) $(wildcard model/*.py model/tests/*.py)
+bocarry-oldmodel: $(SEEDS)/eco3/obj/txrs_tb $(BOCARRY_MODEL_PATCH) $(wildcard model/*.py model/tests/*.py)
 	rm -rf $(BOCARRY)/old_model
 	mkdir -p $(BOCARRY)/old_model
 	cp -r model $(BOCARRY)/old_model/
@@ -166,12 +175,12 @@ bocarry-oldmodel: $(SEEDS)/eco1/obj/txrs_tb $(BOCARRY_MODEL_PATCH) $(wildcard mo
 	  grep '^FAILED' tests.log; test $$(grep -c '^FAILED' tests.log) -eq 2
 	@$(call bocarry_expect,$<,$(BOCARRY)/old_model/run.log,$(BOCARRY_MODEL_PATCH),bocarry,+bocarry_vectors=$(BOCARRY)/old_model/cases/bocarry_vectors.txt)
 
-# The top testbench's runs that the sign-off bench does not hold and CI runs beside it: seed 1 on the ECO 1 RTL.
+# The top testbench's runs that the sign-off bench does not hold and CI runs beside it: seed 1 on the ECO 3 RTL.
 SEEDS_CI_RUNS := switchpend:1 bomax:1
 
 .PHONY: bench-seeds-ci
-bench-seeds-ci: $(call seeds_needs_$(SEEDS_MODE),eco1) scripts/bench_seeds.py
+bench-seeds-ci: $(call seeds_needs_$(SEEDS_MODE),eco3) scripts/bench_seeds.py
 	rm -rf $(SEEDS)/ci
 	python3 scripts/bench_seeds.py --jobs $(SEEDS_JOBS) --timeout $(SEEDS_TIMEOUT) --logs $(SEEDS)/ci/logs \
 	  --table $(SEEDS)/ci/table.txt $(addprefix --run ,$(SEEDS_CI_RUNS)) $(SEEDS_IGNORE_$(SEEDS_MODE)) \
-	  -- $(call seeds_command_$(SEEDS_MODE),eco1) +test={run} +seed={seed} +period_ns=$(SEEDS_PERIOD)
+	  -- $(call seeds_command_$(SEEDS_MODE),eco3) +test={run} +seed={seed} +period_ns=$(SEEDS_PERIOD)

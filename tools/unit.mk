@@ -1,7 +1,7 @@
-# unit testbench of the FIFO control: the ECO 1 RTL, broken copies of it, and the frozen RTL
+# unit testbench of the FIFO control: the ECO 3 RTL, broken copies of it, and the frozen RTL
 
-ifndef ECO1_RTL_DIR
-$(error tools/unit.mk must be included after the ECO 1 rules, which define ECO1_RTL_DIR)
+ifndef ECO3_RTL_DIR
+$(error tools/unit.mk must be included after the ECO 3 rules, which define ECO3_RTL_DIR)
 endif
 
 UNIT := $(BUILD)/fifo_unit
@@ -25,12 +25,12 @@ UNIT_RUN = printf '%s\n' $(addprefix $(1)/,$(UNIT_MODULES)) $(UNIT_BENCH) > $(2)
 .PHONY: fifo-unit fifo-unit-broken fifo-unit-frozen
 
 # every seed must end in BENCH PASS and exit 0
-fifo-unit: $(ECO1)/rtl.stamp $(UNIT_BENCH)
-	rm -rf $(UNIT)/eco1
-	mkdir -p $(UNIT)/eco1
+fifo-unit: $(ECO3)/rtl.stamp $(UNIT_BENCH)
+	rm -rf $(UNIT)/eco3
+	mkdir -p $(UNIT)/eco3
 	@failed=0; for seed in $(UNIT_SEEDS); do \
-	  $(call UNIT_RUN,$(ECO1_RTL_DIR),$(UNIT)/eco1,$$seed,$(UNIT_PLUSARGS)); \
-	  log=$(UNIT)/eco1/seed_$$seed.log; \
+	  $(call UNIT_RUN,$(ECO3_RTL_DIR),$(UNIT)/eco3,$$seed,$(UNIT_PLUSARGS)); \
+	  log=$(UNIT)/eco3/seed_$$seed.log; \
 	  if [ "$$(tail -2 $$log | tr '\n' '|')" = "BENCH PASS|exit 0|" ]; then \
 	    echo "seed $$seed: $$(grep -c '^CASE .* PASS' $$log) cases passed, BENCH PASS"; \
 	  else \
@@ -42,9 +42,9 @@ fifo-unit: $(ECO1)/rtl.stamp $(UNIT_BENCH)
 	echo "fifo_unit: $$(($(words $(UNIT_SEEDS)) - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Each patch goes on a copy of the ECO 1 RTL, and its run must end in BENCH FAIL with every check that the
+# Each patch goes on a copy of the ECO 3 RTL, and its run must end in BENCH FAIL with every check that the
 # patch's first line expects. Every check of the bench must be expected of some patch.
-fifo-unit-broken: $(ECO1)/rtl.stamp $(UNIT_BENCH) $(UNIT_BROKEN)
+fifo-unit-broken: $(ECO3)/rtl.stamp $(UNIT_BENCH) $(UNIT_BROKEN)
 	rm -rf $(UNIT)/broken_*
 	mkdir -p $(UNIT)
 	@grep -E '(fail|take_rule|ensure_running)\(' $(UNIT_BENCH) | grep -oE '"[a-z][a-z0-9_]*"' | tr -d '"' | sort -u \
@@ -59,7 +59,7 @@ fifo-unit-broken: $(ECO1)/rtl.stamp $(UNIT_BENCH) $(UNIT_BROKEN)
 	  name=$$(basename $$patch .patch); \
 	  dir=$(UNIT)/broken_$$name; \
 	  mkdir -p $$dir/rtl; \
-	  cp $(addprefix $(ECO1_RTL_DIR)/,$(UNIT_MODULES)) $$dir/rtl/; \
+	  cp $(addprefix $(ECO3_RTL_DIR)/,$(UNIT_MODULES)) $$dir/rtl/; \
 	  expect=$$(sed -n '1s/^expect: //p' $$patch); \
 	  if [ -z "$$expect" ]; then failed=$$((failed + 1)); echo "$$name: no expect line"; continue; fi; \
 	  if ! patch -d $$dir -p1 --quiet --no-backup-if-mismatch < $$patch; then \
