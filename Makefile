@@ -63,8 +63,9 @@ model-pullin:
 model-pullin-g15:
 	python3 -m model.pullin --grade g15 --jobs 4
 
-bench:
-	$(SIGNOFF) run signoff/txrs_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
+# the sign-off bench of the hand-off's RTL (ECO 3), and the lane's coverage
+bench: $(ECO3)/design.json
+	$(SIGNOFF) run signoff/txrs_top_eco3.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
 	$(SIGNOFF) run signoff/txrs_lane.toml --only coverage -j 8 --out $(BUILD)/signoff/bench_lane
 	python3 scripts/check_latency.py --log "$(BUILD)/signoff/bench/bench/run.test=latency.log" --pending signoff/pending
 
@@ -424,13 +425,13 @@ layout-check: $(LANE)/placed.def $(TOP)/placed.def
 	python3 scripts/check_cells.py --level txrs_top --def $(TOP)/placed.def --pending signoff/pending
 
 ci: model-test model-pullin check-test ci-bench fifo-unit fifo-unit-broken place early layout-check lane-route top-route \
-  equiv layout-check-routed check-exceptions
+  eco3 equiv eco3-equiv layout-check-routed check-exceptions eco3-checks
 
-# the sign-off bench of release 1.0 and of the ECO 1 RTL side by side, then the runs that it lacks: bocarry with
-# its broken copies, and the build-out runs switchpend and bomax
+# the sign-off bench of the hand-off's RTL, then the runs that it lacks: bocarry with its broken copies, and the
+# build-out runs switchpend and bomax
 .PHONY: ci-bench eco1-bench
 ci-bench:
-	$(MAKE) --no-print-directory -j 2 bench eco1-bench
+	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory SEEDS_JOBS=4 bench-bocarry
 	$(MAKE) --no-print-directory bench-seeds-ci
 
@@ -471,7 +472,7 @@ lef: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
 lib: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).lib)))
 sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS_ALL),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 clock-reports: $(HANDOFF)/clocks_full.txt $(HANDOFF)/clocks_reduced.txt
-handoff: handoff-views handoff-eco1 handoff-eco2 g15-handoff
+handoff: handoff-eco3 g15-handoff
 handoff-views: odb gds netlist spef lef lib sdc clock-reports $(HANDOFF)/switch_test.rst handoff-check
 
 $(HANDOFF)/txrs_lane/txrs_lane.%: $(HANDOFF_LANE_RESULTS)/6_final.%
@@ -609,13 +610,12 @@ $(HANDOFF)/switch_test.rst: $(SWITCH)/run_ss/report.txt $(SWITCH)/run_ff/report.
 # threads), which only run the command since their inputs are built; then the project's own reports. Each phase
 # runs whatever the one before left failed, and the target fails if any phase did.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LAYOUTS = lane-route $(LANE)/final.def $(LANE)/final.gds top-route $(TOP)/final.def $(TOP)/final.gds \
-  eco1 $(ECO1)/design.json signoff/txrs_top_eco1.frozen.toml eco2 $(ECO2)/design.json $(ECO2)/synth.v \
-  signoff/txrs_top_eco2.frozen.toml $(G15_SIGNOFF_LAYOUTS)
+SIGNOFF_LAYOUTS = lane-route $(LANE)/final.def $(LANE)/final.gds eco3 $(ECO3)/design.json $(ECO3)/synth.v \
+  $(G15_SIGNOFF_LAYOUTS)
 # The lanes' configurations go first: each top's check of its levels reads its lane's run, which must have ended.
 SIGNOFF_LANES := signoff-lane signoff-g15-lane
-SIGNOFF_TOPS := signoff-top signoff-eco1 signoff-eco2 signoff-g15-top
-SIGNOFF_REPORTS := signoff-scripts eco1-scripts eco2-scripts g15-scripts
+SIGNOFF_TOPS := signoff-eco3 signoff-g15-top
+SIGNOFF_REPORTS := lane-scripts eco3-scripts g15-scripts
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
@@ -625,6 +625,15 @@ signoff:
 	exit $$status
 signoff-scripts: layout-check-routed check-exceptions flat scan-flush-lane scan-flush-top fourstate switch-corners \
   signoff-latency
+
+# the lane's own reports beside its sign-off
+.PHONY: lane-scripts
+lane-scripts: $(LANE)/final.def $(LANE_RESULTS)/6_final.v
+	python3 scripts/check_layout.py --level txrs_lane --def $(LANE)/final.def --config flow/txrs_lane/config.mk \
+	  --stage routed --pending signoff/pending
+	python3 scripts/check_cells.py --level txrs_lane --def $(LANE)/final.def --pending signoff/pending
+	python3 scripts/check_shift_exceptions.py --module txrs_lane --netlist $(LANE_RESULTS)/6_final.v --liberty $(SEQ_LIBS)
+	$(MAKE) --no-print-directory scan-flush-lane
 
 # The rate-switch netlist simulation of the routed top at both corners, each in a folder of its own, and their
 # table. FF runs even when SS fails, and the target fails unless both reports pass.
@@ -980,6 +989,7 @@ eco2-trial: $(ECO2_FINAL)/5_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO2_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(MAKE) --no-print-directory -o $(ECO2_FINAL)/6_final.odb -o $(ECO2_FINAL)/6_final.spef $(MUX_TRIM)/eco2.txt
 
+include flow/txrs_top/eco3.mk
 include tools/unit.mk
 include tools/seeds.mk
 include tools/g15_bench.mk

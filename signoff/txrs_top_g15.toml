@@ -1,12 +1,12 @@
-# Speed grade g15: the ECO 2 top with clk_dac_a at 666.67 ps (specification, section Speed grade g15), its layout
-# from the grade's timing ECO on ECO 2's routed top, with the grade's lane and its views. The cells that the ECO
+# Speed grade g15: the ECO 3 top with clk_dac_a at 666.67 ps (specification, section Speed grade g15), its layout
+# from the grade's timing ECO on ECO 3's routed top, with the grade's lane and its views. The cells that the ECO
 # changed are listed by the ECO itself (signoff/txrs_top_g15.frozen.toml).
 include = ["signoff/txrs_top.limits.toml", "signoff/txrs_top.power.toml", "signoff/txrs_top_g15.frozen.toml"]
 design = "build/g15/design.json"
 patience = 4
 
 [files]
-synth = "build/eco2/synth.v"
+synth = "build/eco3/synth.v"
 def = "build/g15/top/final.def"
 gds = "build/g15/top/final.gds"
 
@@ -104,7 +104,7 @@ reason = "the slave serves 32-bit transfers only, so the byte address bits selec
 # FIFO and Register access). Names are the final netlist's registers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.crossing_gray", "u_regs.u_host_link.request_toggle", "u_regs.u_host_link.ack_toggle", "u_regs.u_lane_link.request_toggle", "u_regs.u_lane_link.ack_toggle", "u_regs.u_rx_link.request_toggle", "u_regs.u_rx_link.ack_toggle", "u_rx.request_toggle", "u_rx.ack_toggle", "u_rx.switch_toggle"]
+from = ["u_fifo.write_gray", "u_fifo.crossing_gray", "u_fifo.skip_gray", "u_regs.u_host_link.request_toggle", "u_regs.u_host_link.ack_toggle", "u_regs.u_lane_link.request_toggle", "u_regs.u_lane_link.ack_toggle", "u_regs.u_rx_link.request_toggle", "u_regs.u_rx_link.ack_toggle", "u_rx.request_toggle", "u_rx.ack_toggle", "u_rx.switch_toggle"]
 reason = "Gray-coded FIFO pointers, and the request, acknowledge and switch toggles of the register and snapshot handshakes, each into a two-flop synchronizer"
 
 [[crossing]]

@@ -5,9 +5,9 @@ design = "build/g15/design.json"
 patience = 4
 
 [files]
-synth = "build/eco2/synth.v"
-def = "build/eco2/final.def"
-gds = "build/eco2/final.gds"
+synth = "build/eco3/synth.v"
+def = "build/eco3/final.def"
+gds = "build/eco3/final.gds"
 
 [[mode]]
 name = "full"
@@ -103,7 +103,7 @@ reason = "the slave serves 32-bit transfers only, so the byte address bits selec
 # FIFO and Register access). Names are the final netlist's registers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.crossing_gray", "u_regs.u_host_link.request_toggle", "u_regs.u_host_link.ack_toggle", "u_regs.u_lane_link.request_toggle", "u_regs.u_lane_link.ack_toggle", "u_regs.u_rx_link.request_toggle", "u_regs.u_rx_link.ack_toggle", "u_rx.request_toggle", "u_rx.ack_toggle", "u_rx.switch_toggle"]
+from = ["u_fifo.write_gray", "u_fifo.crossing_gray", "u_fifo.skip_gray", "u_regs.u_host_link.request_toggle", "u_regs.u_host_link.ack_toggle", "u_regs.u_lane_link.request_toggle", "u_regs.u_lane_link.ack_toggle", "u_regs.u_rx_link.request_toggle", "u_regs.u_rx_link.ack_toggle", "u_rx.request_toggle", "u_rx.ack_toggle", "u_rx.switch_toggle"]
 reason = "Gray-coded FIFO pointers, and the request, acknowledge and switch toggles of the register and snapshot handshakes, each into a two-flop synchronizer"
 
 [[crossing]]

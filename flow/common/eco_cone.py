@@ -7,6 +7,8 @@ register outputs, block outputs and ports, which exist in the routed database un
 """
 
 import argparse
+import difflib
+import fnmatch
 import re
 import sys
 
@@ -36,7 +38,7 @@ def read_directions(lefs):
     return directions
 
 
-def read_netlist(path):
+def read_netlist(path, allow_assign=False):
     text = open(path).read()
     module = re.search(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if not module:
@@ -65,7 +67,7 @@ def read_netlist(path):
             elif net:
                 pins[pin] = net.lstrip("\\").strip()
         cells[name.lstrip("\\")] = (master, pins)
-    if re.search(r"^\s*assign\b", body, re.M):
+    if not allow_assign and re.search(r"^\s*assign\b", body, re.M):
         raise SystemExit(f"eco_cone: {path} has assign statements, which this script does not follow")
     return ports, cells
 
@@ -75,6 +77,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--registers", nargs="+", required=True)
+    parser.add_argument("--new-registers", nargs="*", default=[],
+                        help="registers of the new netlist that the routed database lacks, added with their cones")
+    parser.add_argument("--routed", help="the routed netlist: registers of the new netlist that it lacks are new")
+    parser.add_argument("--anchor", nargs="*", default=[],
+                        help="PATTERN=PREFIX: a new register that matches PATTERN takes its clock net and place "
+                             "from an existing register whose name starts with PREFIX")
+    parser.add_argument("--places", action="store_true",
+                        help="name for each copied cell the register that it feeds, as its start place")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -98,6 +108,27 @@ def main():
             not any(d == "OUTPUT" for d in directions[master].values()) or \
             master.startswith("txrs_") or master.startswith("fakeregfile")
 
+    # registers may be given as patterns, each of which must match
+    registers = []
+    for pattern in args.registers:
+        if any(character in pattern for character in "*?["):
+            matched = sorted(name for name, (master, _) in cells.items()
+                             if SEQUENTIAL.match(master) and fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")))
+            if not matched:
+                raise SystemExit(f"eco_cone: no register matches {pattern}")
+            registers += [name for name in matched if name not in registers]
+        elif pattern not in registers:
+            registers.append(pattern)
+    if args.routed:
+        _, routed_cells = read_netlist(args.routed, allow_assign=True)
+        routed = {name for name, (master, _) in routed_cells.items() if SEQUENTIAL.match(master)}
+        present = {name for name, (master, _) in cells.items() if SEQUENTIAL.match(master)}
+        args.new_registers = sorted(set(args.new_registers) | (present - routed))
+        registers = [name for name in registers if name not in args.new_registers]
+        for name in sorted(routed - present):
+            print(f"eco_cone: routed register {name} is not in the new netlist")
+    args.registers = registers
+
     # each register's D back through buffers to the gate that computes it
     roots = {}
     for register in args.registers:
@@ -118,63 +149,108 @@ def main():
             net = cells[cell][1]["A"]
         roots[register] = (cell, pin)
 
+    # A new register is copied with its cone, and its clock pin joins the leaf clock net of an existing register
+    # on the same clock net, the one in its own module whose name is most like its own.
+    new_registers = set(args.new_registers)
+    clocks = {}
+    for register in sorted(new_registers):
+        if register not in cells or not SEQUENTIAL.match(cells[register][0]):
+            raise SystemExit(f"eco_cone: no new register {register} in {args.netlist}")
+        clock_net = cells[register][1].get("CLK")
+        candidates = [name for name, (master, pins) in cells.items()
+                      if SEQUENTIAL.match(master) and name not in new_registers and pins.get("CLK") == clock_net]
+        for rule in args.anchor:
+            pattern, _, prefix = rule.partition("=")
+            if fnmatch.fnmatchcase(register, pattern.replace("[", "[[]")):
+                candidates = [name for name in candidates if name.startswith(prefix)]
+        if not candidates:
+            raise SystemExit(f"eco_cone: no existing register shares the clock of {register}")
+        def likeness(name):
+            scope = register.rsplit(".", 1)[0] if "." in register else ""
+            return (name.startswith(scope + "."), difflib.SequenceMatcher(None, name, register).ratio(), name)
+        clocks[register] = max(candidates, key=likeness)
+
     # the cones, up to register and block outputs and ports
     copied = []
     seen = set()
-    stack = sorted({cell for cell, _ in roots.values()})
+    feeds = {}
+    stack = [(cell, register) for register, (cell, _) in sorted(roots.items())]
+    stack += [(register, register) for register in sorted(new_registers)]
+    stack.reverse()
     while stack:
-        cell = stack.pop()
+        cell, register = stack.pop()
         if cell in seen:
             continue
         seen.add(cell)
         copied.append(cell)
+        feeds[cell] = clocks.get(register, register)
         master, pins = cells[cell]
         for pin, net in pins.items():
             if is_output(master, pin) or net in ports:
+                continue
+            if cell in new_registers and pin == "CLK":
                 continue
             if net not in drivers:
                 raise SystemExit(f"eco_cone: net {net} into {cell} has no driver")
             source, _ = drivers[net]
             source_master = cells[source][0]
             if TIE.match(source_master) or not is_leaf(source_master):
-                stack.append(source)
+                stack.append((source, register))
 
-    numbers = {cell: index for index, cell in enumerate(sorted(copied))}
+    # every load of a new register must be copied too, or the routed database would keep reading the old logic
+    for name, (master, pins) in cells.items():
+        if name in copied:
+            continue
+        for pin, net in pins.items():
+            if not is_output(master, pin) and net in drivers and drivers[net][0] in new_registers:
+                raise SystemExit(f"eco_cone: {name}/{pin} reads new register {drivers[net][0]} outside the cones")
+
+    gates = sorted(cell for cell in copied if cell not in new_registers)
+    numbers = {cell: index for index, cell in enumerate(gates)}
+    names = {cell: f"{args.prefix}_{index}" for cell, index in numbers.items()}
+    names.update({register: register for register in new_registers})
     new_nets = {}
 
     def reference(net, master, pin):
         if net in ports:
             return f"port {net}"
         source, source_pin = drivers[net]
-        if source in numbers:
+        if source in names:
             if net not in new_nets:
                 new_nets[net] = f"{args.prefix}_net{len(new_nets)}"
             return f"net {new_nets[net]}"
         return f"inst {source} {source_pin}"
 
     lines = []
-    for cell in sorted(copied):
+    ordered = gates + sorted(new_registers)
+    for cell in ordered:
         master, pins = cells[cell]
-        lines.append(f"cell {args.prefix}_{numbers[cell]} {master} {cell}")
-    for cell in sorted(copied):
+        lines.append(f"cell {names[cell]} {master} {'new' if cell in new_registers else cell}")
+    for cell in ordered:
         master, pins = cells[cell]
         for pin in sorted(pins):
             net = pins[pin]
-            if is_output(master, pin):
+            if cell in new_registers and pin == "CLK":
+                lines.append(f"clock {names[cell]} {pin} {clocks[cell]}")
+            elif is_output(master, pin):
                 if net not in new_nets:
                     new_nets[net] = f"{args.prefix}_net{len(new_nets)}"
-                lines.append(f"pin {args.prefix}_{numbers[cell]} {pin} net {new_nets[net]}")
+                lines.append(f"pin {names[cell]} {pin} net {new_nets[net]}")
             else:
-                lines.append(f"pin {args.prefix}_{numbers[cell]} {pin} {reference(net, master, pin)}")
+                lines.append(f"pin {names[cell]} {pin} {reference(net, master, pin)}")
     for register in args.registers:
         cell, pin = roots[register]
-        lines.append(f"root {register} {args.prefix}_{numbers[cell]} {pin}")
+        lines.append(f"root {register} {names[cell]} {pin}")
+    if args.places:
+        for cell in ordered:
+            lines.append(f"near {names[cell]} {feeds[cell]}")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     leaves = sum(1 for line in lines if line.startswith("pin") and " inst " in line or " port " in line)
     print(f"eco_cone: {len(copied)} cells, {len(new_nets)} nets, {leaves} leaf pins, "
-          f"{len(set(roots.values()))} roots for {len(args.registers)} registers")
+          f"{len(set(roots.values()))} roots for {len(args.registers)} registers, "
+          f"{len(new_registers)} new registers")
 
 
 if __name__ == "__main__":

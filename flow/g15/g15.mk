@@ -1,6 +1,6 @@
 # Speed grade g15: clk_dac_a at 666.67 ps on the released design (specification, section Speed grade g15).
 # The grade keeps the hand-off's RTL, floorplan, grid, tree structure and the glitch-free mux as ECO 2 left them,
-# and closes by timing ECOs on the routed lane and the routed ECO 2 top.
+# and closes by timing ECOs on the routed lane and the routed ECO 3 top.
 
 G15 := $(BUILD)/g15
 G15_LANE_SDC := $(wildcard constraints/txrs_lane_g15/*.sdc)
@@ -36,7 +36,7 @@ endef
 
 # step 1: the released routed databases at the grade's constraints, no change
 $(eval $(call g15_classes,lane_released,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,txrs_lane,))
-$(eval $(call g15_classes,top_released,$(ECO2_FINAL)/6_final.odb,$(ECO2_FINAL)/6_final.spef,txrs_top,$(LANE_VIEWS)))
+$(eval $(call g15_classes,top_released,$(ECO3_FINAL)/6_final.odb,$(ECO3_FINAL)/6_final.spef,txrs_top,$(LANE_VIEWS)))
 
 .PHONY: g15-classes-released
 g15-classes-released: $(G15)/classes/lane_released.txt $(G15)/classes/top_released.txt
@@ -56,19 +56,23 @@ G15_MORE_ROUNDS ?= 0
 # that three rounds end without (setup at -9.0 ps against -14.0 ps by the session's own extraction). The clock
 # tree's cells and nets stay kept.
 G15_ECO_EXTRA ?= -all_gains
+# On ECO 3's top the rounds' slew and load repair buffered 315 nets and lost more total slack than the round
+# gained (-6,823 to -9,282 ps), so every round was undone and the session changed nothing; without it the rounds
+# are kept (runs/g15_closure.rst, section ECO 3).
+G15_TOP_ECO_EXTRA ?= -all_gains -skip_design
 # no logic is rebuilt (the frozen start keeps the logic), no register is copied, and the clock tree is not
 # changed at the end of a narrow miss
 G15_REPAIR_ARGS ?= -skip_remap -skip_cell_moves -skip_last_gasp -copy_registers off
 # registers stay LVT, as the flow maps them
 G15_DONT_USE := $(addprefix */,$(FLOW_DONT_USE) $(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt)))
-# $(call g15_eco,STEP,CORNERS,ODB,OUTPUT,LOG,SDC,KEEP,REPORT,DRC,ROUTE_TCL,LAYERS,BLOCK_LEF,,THREADS,ROUNDS,MORE_ROUNDS)
+# $(call g15_eco,STEP,CORNERS,ODB,OUTPUT,LOG,SDC,KEEP,REPORT,DRC,ROUTE_TCL,LAYERS,BLOCK_LEF,,THREADS,ROUNDS,MORE_ROUNDS,EXTRA)
 define g15_eco
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_ECO_STEP=$(1) TXRS_ECO_CORNERS="$(2)" TXRS_ODB=$(3) TXRS_ECO_ODB=$(4) \
 	  TXRS_SDC=$(6) TXRS_ECO_KEEP="$(7)" TXRS_ECO_REPORT=$(8) TXRS_ECO_DRC=$(9) TXRS_ECO_ROUTE_TCL=$(10) $(11) \
 	  TXRS_ECO_SETUP_MARGIN=$(G15_SETUP_MARGIN) TXRS_ECO_HOLD_MARGIN=$(G15_HOLD_MARGIN) \
 	  TXRS_ECO_AREA_PER_PERIOD=$(G15_AREA_PER_PERIOD) TXRS_ECO_ROUNDS=$(or $(15),$(G15_ROUNDS)) TXRS_ECO_DONT_USE="$(G15_DONT_USE)" \
 	  TXRS_ECO_BLOCK_LEF=$(12) TXRS_ECO_BLOCK_MASTER=txrs_lane TXRS_ECO_REPAIR_ARGS="$(G15_REPAIR_ARGS)" \
-	  TXRS_ECO_MORE_ROUNDS=$(or $(16),$(G15_MORE_ROUNDS)) TXRS_ECO_EXTRA="$(G15_ECO_EXTRA)" \
+	  TXRS_ECO_MORE_ROUNDS=$(or $(16),$(G15_MORE_ROUNDS)) TXRS_ECO_EXTRA="$(or $(17),$(G15_ECO_EXTRA))" \
 	  $(call PNR,$(or $(14),$(G15_THREADS))) flow/common/timing_eco.tcl > $(5) 2>&1 || { tail $(5); exit 1; }
 	grep 'txrs timing_eco' $(5)
 endef
@@ -119,7 +123,7 @@ g15-lane: $(G15_LANE)/final.def $(G15_LANE)/final.gds $(G15_LANE_VIEWS)/txrs_lan
 # the violation classes after the lane's ECO
 $(eval $(call g15_classes,lane_eco,$(G15_LANE_FINAL)/6_final.odb,$(G15_LANE_FINAL)/6_final.spef,txrs_lane,))
 
-# step 2, the top: the timing ECO on ECO 2's routed top, timed with the grade's lane views, in two sessions: setup
+# step 2, the top: the timing ECO on ECO 3's routed top, timed with the grade's lane views, in two sessions: setup
 # at SS alone, where the mux's generated clocks take that corner's latency, then hold at FF with SS loaded too, so
 # that hold buffers take no setup slack (a session with FF alone put 264 ps on the scan inputs' paths), in the full-rate
 # sign-off mode: the flow's constraints leave scan free, and their scan_clk crossing bounds are not met by design. The lanes first
@@ -138,16 +142,16 @@ $(G15_TOP)/txrs_lane_g15.lef: $(G15_LANE_VIEWS)/txrs_lane.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(G15_TOP)/eco_setup.odb: $(ECO2_FINAL)/6_final.odb $(G15_TOP)/txrs_lane_g15.lef $(G15_LANE_VIEWS)/txrs_lane_ss.lib \
+$(G15_TOP)/eco_setup.odb: $(ECO3_FINAL)/6_final.odb $(G15_TOP)/txrs_lane_g15.lef $(G15_LANE_VIEWS)/txrs_lane_ss.lib \
   flow/common/timing_eco.tcl flow/txrs_top/route.tcl $(TOP_SDC) $(G15_TOP_SDC)
 	mkdir -p $(@D) $(G15_TOP_LOGS) $(G15_TOP_REPORTS)
-	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1)
+	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1,$(G15_TOP_ECO_EXTRA))
 
 $(G15_TOP_FINAL)/5_route.odb: $(G15_TOP)/eco_setup.odb $(G15_LANE_VIEWS)/txrs_lane_ff.lib flow/g15/g15.mk
 	mkdir -p $(@D)
-	$(call g15_eco,hold,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)) $(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1)
+	$(call g15_eco,hold,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)) $(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1,$(G15_TOP_ECO_EXTRA))
 
-# the changes of both sessions against ECO 2's top
+# the changes of both sessions against ECO 3's top
 $(G15_TOP_REPORTS)/eco_changes.txt: $(G15_TOP_FINAL)/5_route.odb scripts/g15_changes.py
 	python3 scripts/g15_changes.py --first $(G15_TOP_REPORTS)/eco_setup_changes.txt --second $(G15_TOP_REPORTS)/eco_hold_changes.txt --output $@
 
@@ -164,7 +168,7 @@ $(G15_TOP)/final.def: $(G15_TOP_FINAL)/6_final.odb flow/txrs_top/final_def.tcl
 	TXRS_ODB=$< TXRS_DEF=$@ $(call PNR,4) flow/txrs_top/final_def.tcl > $(G15_TOP)/final_def.log 2>&1 || { tail $(G15_TOP)/final_def.log; exit 1; }
 
 signoff/txrs_top_g15.frozen.toml: $(G15_TOP_REPORTS)/eco_changes.txt scripts/g15_frozen.py
-	python3 scripts/g15_frozen.py --changes $< --start build/eco2/final.def --what "ECO 2's routed top" --output $@
+	python3 scripts/g15_frozen.py --changes $< --start build/eco3/final.def --what "ECO 3's routed top" --output $@
 
 .PHONY: g15-top
 g15-top: $(G15_TOP)/final.def $(G15_TOP)/final.gds signoff/txrs_top_g15.frozen.toml
@@ -172,20 +176,20 @@ g15-top: $(G15_TOP)/final.def $(G15_TOP)/final.gds signoff/txrs_top_g15.frozen.t
 # the violation classes after the top's ECO
 $(eval $(call g15_classes,top_eco,$(G15_TOP_FINAL)/6_final.odb,$(G15_TOP_FINAL)/6_final.spef,txrs_top,$(G15_LANE_VIEWS)))
 # the released top timed with the grade's lane views, the start of the top's ECO
-$(eval $(call g15_classes,top_lane_eco,$(ECO2_FINAL)/6_final.odb,$(ECO2_FINAL)/6_final.spef,txrs_top,$(G15_LANE_VIEWS)))
+$(eval $(call g15_classes,top_lane_eco,$(ECO3_FINAL)/6_final.odb,$(ECO3_FINAL)/6_final.spef,txrs_top,$(G15_LANE_VIEWS)))
 
-# the grade's design description of the top: ECO 2's with clk_dac_a at the grade's period and the grade's bench
-$(G15)/design.json: $(ECO2)/design.json scripts/grade_design.py $(G15)/tb.stamp
+# the grade's design description of the top: ECO 3's with clk_dac_a at the grade's period and the grade's bench
+$(G15)/design.json: $(ECO3)/design.json scripts/grade_design.py $(G15)/tb.stamp
 	python3 scripts/grade_design.py --design $< --out $@ --clock clk_dac_a --period-ns 0.66667 --tb-dir $(G15)/tb \
 	  --sdc constraints/txrs_top_g15/full.sdc
 
 # sign-off of the grade's two configurations
-G15_SIGNOFF_LAYOUTS = g15-lane g15-top $(G15)/design.json $(G15)/tb.stamp $(ECO2)/rtl.stamp
+G15_SIGNOFF_LAYOUTS = g15-lane g15-top $(G15)/design.json $(G15)/tb.stamp $(ECO3)/rtl.stamp
 .PHONY: signoff-g15 signoff-g15-lane signoff-g15-top
 signoff-g15: signoff-g15-lane signoff-g15-top
-signoff-g15-lane: g15-lane $(G15)/tb.stamp $(ECO2)/rtl.stamp
+signoff-g15-lane: g15-lane $(G15)/tb.stamp $(ECO3)/rtl.stamp
 	$(SIGNOFF) run signoff/txrs_lane_g15.toml -j 8 --record --out $(BUILD)/signoff/txrs_lane_g15
-signoff-g15-top: g15-top $(G15)/design.json $(ECO2)/synth.v
+signoff-g15-top: g15-top $(G15)/design.json $(ECO3)/synth.v
 	$(SIGNOFF) run signoff/txrs_top_g15.toml -j 8 --record --out $(BUILD)/signoff/txrs_top_g15
 
 # the glitch-free mux's clk_dac_a and clk_dac_b paths on the grade's top, timed from the SDF arcs as ECO 2's

@@ -133,14 +133,14 @@ g15-switch: $(G15_TOP_FINAL)/6_final.odb $(G15_TOP_SPEF) $(G15_LANE_LIBS) $(G15)
 
 G15_GATE_VARIABLES := GATE_DIR=$(G15_REPORTS)/gate TOP_NETLIST=$(G15_TOP_NETLIST) LANE_FINAL_NETLIST=$(G15_LANE_NETLIST)
 
-g15-gate: $(G15_TOP_NETLIST) $(G15_LANE_NETLIST) $(ECO2)/rtl.stamp
-	$(MAKE) --no-print-directory $(G15_KEEP) -k scan-flush-lane scan-flush-top fourstate $(G15_GATE_VARIABLES) TOP_RTL="$(ECO2_TOP_RTL)"
+g15-gate: $(G15_TOP_NETLIST) $(G15_LANE_NETLIST) $(ECO3)/rtl.stamp
+	$(MAKE) --no-print-directory $(G15_KEEP) -k scan-flush-lane scan-flush-top fourstate $(G15_GATE_VARIABLES) TOP_RTL="$(ECO3_TOP_RTL)"
 
-# equivalence: the top against the synthesis of ECO 2's RTL, the lane against the lane's synthesis
+# equivalence: the top against the synthesis of ECO 3's RTL, the lane against the lane's synthesis
 
-g15-equiv: $(G15_TOP_NETLIST) $(G15_LANE_NETLIST) $(ECO2)/synth.v
+g15-equiv: $(G15_TOP_NETLIST) $(G15_LANE_NETLIST) $(ECO3)/synth.v
 	status=0; \
-	$(MAKE) --no-print-directory $(G15_KEEP) top-equiv TOP_RTL="$(ECO2_TOP_RTL)" TOP_STAGES=$(ECO2_STAGES) TOP_EQUIV_NETLIST=$(G15_TOP_NETLIST) \
+	$(MAKE) --no-print-directory $(G15_KEEP) top-equiv TOP_RTL="$(ECO3_TOP_RTL)" TOP_STAGES=$(ECO3_STAGES) TOP_EQUIV_NETLIST=$(G15_TOP_NETLIST) \
 	  TOP_EQUIV_WORK=$(G15_REPORTS)/equiv_top || status=1; \
 	$(MAKE) --no-print-directory $(G15_KEEP) lane-equiv LANE_EQUIV_NETLIST=$(G15_LANE_NETLIST) LANE_EQUIV_WORK=$(G15_REPORTS)/equiv_lane || status=1; \
 	exit $$status
