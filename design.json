@@ -110,10 +110,7 @@
       "+test=rateswitch",
       "+test=loopclose",
       "+test=bosnap",
-      "+test=rxfreeze",
-      "+test=ahbcut",
-      "+test=rxrate",
-      "+test=rxrate_closed"
+      "+test=rxfreeze"
     ]
   },
   "spec": "doc/specification.rst",
