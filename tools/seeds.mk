@@ -176,7 +176,7 @@ bocarry-oldmodel: $(SEEDS)/eco3/obj/txrs_tb $(BOCARRY_MODEL_PATCH) $(wildcard mo
 	@$(call bocarry_expect,$<,$(BOCARRY)/old_model/run.log,$(BOCARRY_MODEL_PATCH),bocarry,+bocarry_vectors=$(BOCARRY)/old_model/cases/bocarry_vectors.txt)
 
 # The top testbench's runs that the sign-off bench does not hold and CI runs beside it: seed 1 on the ECO 3 RTL.
-SEEDS_CI_RUNS := switchpend:1 bomax:1
+SEEDS_CI_RUNS := switchpend:1 bomax:1 ahbcut:1 rxrate:1 rxrate_closed:1
 
 .PHONY: bench-seeds-ci
 bench-seeds-ci: $(call seeds_needs_$(SEEDS_MODE),eco3) scripts/bench_seeds.py
