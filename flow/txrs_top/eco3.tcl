@@ -415,7 +415,10 @@ foreach register [concat $registers $new_registers] {
 }
 report_worst_slack -max -digits 1
 set_dont_use [get_lib_cells $::env(TXRS_ECO_DONT_USE)]
-repair_design -slew_margin 10 -cap_margin 10
+# A gate that synthesis shares between cones can drive loads in several units: a new inverter of scan_mode
+# drove the AHB slave and the FIFO control, 130 um apart, at a slew of 0.49 ns by sign-off's extraction, which
+# the placement estimates did not show. New wires are held to 60 um.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
 check_moved repair_design
 repair_timing -setup -setup_margin $::env(TXRS_ECO_SETUP_MARGIN) -remap -verbose
 check_moved "setup repair"
