@@ -144,7 +144,7 @@ In the full mode at SS the lanes' own sinks, the DAC output registers among them
 Rate switch
 -----------
 
-Software selects the rate with bit 0 (``rate``) of the CTRL register at offset 0x04. A 0 runs the lanes on ``clk_dac_a`` at full rate and a 1 on ``clk_dac_b`` at reduced rate. CTRL is in the lane domain and resets to full rate. The write should keep ``loop_en`` as it stands. The nominal step and gains of the new rate (STEP_REDUCED, GAIN_P_REDUCED and GAIN_I_REDUCED, or the full-rate set) are used from the next apply strobe, and the loop's error and integrator are kept, so both rates' registers should be programmed before the first switch. The interface document, section Where requests meet, gives how a switch meets other requests.
+Software selects the rate with bit 0 (``rate``) of the CTRL register at offset 0x04. A 0 runs the lanes on ``clk_dac_a`` at full rate and a 1 on ``clk_dac_b`` at reduced rate. CTRL is in the lane domain and resets to full rate. The write should keep ``loop_en`` as it stands. The nominal step of the new rate (STEP_REDUCED, or STEP_FULL) enters the step target at the next loop update or at interval cycle 640, whichever comes first, and is applied at the next apply strobe, so a write in interval cycles 640 to 767 takes effect up to 1,151 lane cycles later. The new rate's gains (GAIN_P_REDUCED and GAIN_I_REDUCED, or the full-rate pair) are used from the next update, also when it comes before that strobe. This holds while ``rst_rx_n`` is asserted too, when the loop's correction is held. The loop's error and integrator are kept, so both rates' registers should be programmed before the first switch. The interface document, section Where requests meet, gives how a switch meets other requests.
 
 The mux closes the active side's clock gate within a few edges of that clock, and opens the other side only after its own synchronizer has seen the first side closed. The lane clock, and with it every DAC port, therefore sees one long low phase, during which no samples are launched. Samples then resume at the new rate, aligned, without a block of zero outputs. The specification's bound is that no phase at the mux output is shorter than half a ``clk_dac_a`` period, 370.37 ps (section Clock trees).
 
@@ -255,9 +255,9 @@ Every reset is active low, asserted asynchronously and released through a two-fl
 The specification sets no order of release. Each domain leaves reset on its own, and a register of a domain answers ERROR until that domain's release is seen in ``clk_ahb``. Bring-up releases all four together:
 
 #. Release all four resets with every functional clock running. The lane clock starts at full rate, the loop is open and the lanes output zero.
-#. Program STEP_FULL, STEP_REDUCED, the gains of both rates (the specification, section Gains) and BO_DEPTH, and select the rate in CTRL.
+#. Program STEP_FULL, STEP_REDUCED, the gains of both rates (the specification, section Gains), BO_DEPTH and LOCK_THRESH, and select the rate in CTRL. LOCK_THRESH must lie above the error that the snapshot's capture alone brings, 31 samples at full rate and 25 at reduced rate at the reset step (specification, section Lock), since its reset value of one sample never reports lock.
 #. Start the host stream. Once the FIFO holds BO_DEPTH words a build-out runs, STATUS.running is set and aligned output starts.
-#. Set CTRL.loop_en. STATUS.lock follows once the error stays within LOCK_THRESH for LOCK_COUNT updates.
+#. Set CTRL.loop_en. STATUS.lock follows once the error stays within LOCK_THRESH for LOCK_COUNT updates, with LOCK_THRESH set as in step 2.
 
 ``rst_dac_n`` also clears the mux's select flops asynchronously, which returns the lane clock to ``clk_dac_a`` at once. Asserted at the reduced rate, it can therefore cut one low phase of the lane clock short while the lane domain enters reset. This follows from the RTL and no simulation covers it.
 
@@ -1020,11 +1020,23 @@ Release 1.3 is release 1.1's top changed by ECO 2, with the same lanes. ECO 2 ad
 
 ``make handoff`` writes the 1.3 views of the top into ``build/eco2/handoff`` under the same names as above, with the lane's views beside them, and reads them back. Its rate-switch table comes from the ECO's seed-1 runs in ``build/eco2/switch`` and reads PASS at both corners. The runs of seeds 2 and 3 have tables of their own there (``switch_test_seed2.rst``, ``switch_test_seed3.rst``).
 
+ECO 3
+-----
+
+The hand-off's top is release 1.3's top changed by ECO 3, with the same lanes. ECO 3 replaces the logic of 26 registers and adds 48, all in the shared logic of the north band, with every start cell in its place (run record of ECO 3). Pins, outline, keep-out and abstract are those of 1.0, so a chip built around an earlier abstract takes the ECO 3 top unchanged. For integration:
+
+* A data phase that ``rst_ahb_n`` cuts is answered with a two-cycle ERROR after the release (interface, section Where requests meet), where earlier tops answered OKAY.
+* After a build-out that skips many words, ``host_ready`` frees the skipped words within a lane cycle for each word at any step, where earlier tops took k / (1 - s) lane cycles (specification, section Read pipeline and pointer crossing).
+* A write of CTRL.rate, STEP_FULL or STEP_REDUCED while ``rst_rx_n`` is asserted reaches the step at the next strobe (section Rate switch).
+* The FIFO macros' setup and hold times are timed with 10% added in the sign-off modes (section Known limits).
+
+``make handoff`` writes the views of the ECO 3 top into ``build/eco3/handoff`` under the same names as above, with the lane's views beside them, and reads them back. Its rate-switch table comes from the ECO's seed-1 runs in ``build/eco3/switch``.
+
 Speed grade g15
 ---------------
 
 The speed grade g15 runs the released block with clk_dac_a at 1.50 GHz (666.67 ps, 48 GSa/s a lane), on its own
-layouts: the released lane and ECO 2's top after a timing ECO each, with the same RTL, outline, pins, floorplan,
+layouts: the released lane and ECO 3's top after a timing ECO each, with the same RTL, outline, pins, floorplan,
 power grid, clock tree structure and glitch-free mux (specification, section Speed grade g15). Every other clock,
 mode, port and port budget is the release's. Its limits of use:
 
@@ -1058,7 +1070,7 @@ Open items of the project's pending list:
 
 Views and checks:
 
-* The FIFO macro has a typical-only timing view and no layout. Its delays carry 10% derate each way at SS and FF, and every figure that rests on it (the top's power and IR drop, clock arrivals at its pins) is an estimate. Its layout must be merged at integration.
+* The FIFO macro has a typical-only timing view and no layout. Its delays carry 10% derate each way at SS and FF, its setup and hold times 10% more in the sign-off modes, and every figure that rests on it (the top's power and IR drop, clock arrivals at its pins) is an estimate. Its layout must be merged at integration.
 * The kit has one set of extraction rules, so SS, TT and FF share one extraction. The sign-off command's own extraction gives the same wire capacitance at all three corners (68.59 pF in top_32, 60.66 pF in lane_14).
 * The kit has no antenna rules and no LVS deck. Sign-off traced the metal of the GDS to the cells' pins without extracting devices, and at the top the lanes were traced to their pins only. The DRC deck ran on 190 of the top's 950 windows and 36 of the lane's 160 (top_32, lane_14).
 

@@ -99,7 +99,7 @@ Budgets count from the mean clock arrival at the port registers. Inputs have a m
 Host stream
 ~~~~~~~~~~~
 
-A word is transferred at a clk_host edge at which ``host_valid`` and ``host_ready`` are both high. ``host_data`` and ``host_valid`` may change freely while ``host_ready`` is low, and a word offered while ``host_ready`` is low is not taken. ``host_ready`` is high when the host-side fill after the current cycle's write is at most 123 words, so the transmit DSP may keep ``host_valid`` high and will be throttled. ``host_ready`` falls with ``rst_host_n`` and is low from the third clk_host edge after ``rst_dac_n`` falls.
+A word is transferred at a clk_host edge at which ``host_valid`` and ``host_ready`` are both high. ``host_data`` and ``host_valid`` may change freely while ``host_ready`` is low, and a word offered while ``host_ready`` is low is not taken. ``host_ready`` is high when the host-side fill after the current cycle's write is at most 123 words, so the transmit DSP may keep ``host_valid`` high and will be throttled. ``host_ready`` falls with ``rst_host_n`` and is low from the third clk_host edge after ``rst_dac_n`` falls. It can rise from the third clk_host edge after ``rst_host_n`` or ``rst_dac_n`` is released.
 
 DAC ports
 ~~~~~~~~~
@@ -114,7 +114,7 @@ Receive phase
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
-The slave serves 32-bit single transfers (``ahb_hsize`` 2, ``ahb_htrans`` NONSEQ or SEQ). Every access to a lane, host or receive register inserts wait states while it is handed to that domain and back, typically 3 to 6 clk_ahb cycles. An ERROR response takes two cycles, as AHB-Lite requires. ``ahb_hreadyout`` is low while ``rst_ahb_n`` is asserted.
+The slave serves 32-bit single transfers (``ahb_hsize`` 2, ``ahb_htrans`` NONSEQ or SEQ). Every access to a lane, host or receive register inserts wait states while it is handed to that domain and back, typically 3 to 6 clk_ahb cycles, except a write of a read-only register (0x30 to 0x60), which is answered OKAY at once. An ERROR response takes two cycles, as AHB-Lite requires. ``ahb_hreadyout`` is a flop: it goes low at the first clk_ahb edge after ``rst_ahb_n`` falls and stays low while the reset is asserted. A data phase that the reset cuts is answered with ERROR after the release.
 
 ``ahb_hrdata`` is driven by a register that is loaded only at the clk_ahb edges below and holds its value in every other cycle. AHB-Lite asks for valid data only in the last cycle of a read's data phase, and the specification adds zero in reset. The other rows give the RTL's load points, where the specification is silent, so that the value is known in every cycle.
 
@@ -158,11 +158,13 @@ The register map, reset values and fields are given in the specification, sectio
      - ERROR, no effect
    * - data phase of an address phase that selected the slave while it was in reset
      - ERROR, no effect
+   * - data phase cut by ``rst_ahb_n``
+     - ERROR after the release, whether or not a write was done
 
 BO_DEPTH
 ~~~~~~~~
 
-Software may write any value. The register holds 4 to 120: a write below 4 sets 4 and one above 120 sets 120. While the lane side is running, with the host writing whenever ``host_ready`` allows, a build-out is taken only when BO_DEPTH is at most the largest lane-side fill that arms a take, F_max = 125 - floor(n s) at step s, with n = 9 at full rate and 8 at reduced rate (specification, section Phase build-out):
+Software may write any value. Bits [31:7] of a write are ignored, and the clamp acts on bits [6:0]. The register holds 4 to 120: a write below 4 sets 4 and one above 120 sets 120. While the lane side is running, with the host writing whenever ``host_ready`` allows, a build-out is taken only when BO_DEPTH is at most the largest lane-side fill that arms a take, F_max = 125 - floor(n s) at step s, with n = 9 at full rate and 8 at reduced rate (specification, section Phase build-out):
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +188,10 @@ Where requests meet
      - Outcome
    * - An AHB write while the handshake of an earlier access is running
      - Cannot overlap: ``ahb_hreadyout`` stays low until the earlier access has completed in its domain, so accesses take effect in bus order.
-   * - ``rst_ahb_n`` asserted during a write already handed to another domain
-     - The write is done there with its full value or not at all. The request's address, data and direction flops have no reset, so they stay stable until captured.
-   * - ``rst_ahb_n`` asserted during a read
-     - The read data is lost. The master's data phase gets ERROR after release if its address phase was recorded.
+   * - ``rst_ahb_n`` asserted during a write's data phase
+     - The write is done in its domain with its full value or not at all, and the data phase is answered with a two-cycle ERROR after the release in either case. The request's address, data and direction flops have no reset, so they stay stable until captured.
+   * - ``rst_ahb_n`` asserted during a read's data phase
+     - The read data is lost, and the data phase is answered with a two-cycle ERROR after the release, never with OKAY.
    * - A write of CTRL.buildout, or a reference switch, while a build-out is pending
      - Merged: one build-out is taken, BO_COUNT rises by one, and each switch is counted.
    * - A write of CTRL.buildout, or a reference switch, during a rate switch
@@ -213,11 +215,11 @@ Where requests meet
    * - A new step target less than 40 cycles before an apply strobe (interval cycle 768)
      - The step and its multiples are swapped in together, and only at a strobe at which the multiples of the newest target are complete. A target whose multiples are not complete in time leaves the step in use unchanged at that strobe, and it is applied at the next strobe unless a newer target replaces it first.
    * - A write of STEP_FULL or STEP_REDUCED between loop updates
-     - The target becomes the new nominal step plus the last correction, applied at the next apply strobe (interval cycle 768) at which the NCO's multiples are complete.
+     - The target becomes the new nominal step plus the last correction at the next update or at interval cycle 640, whichever comes first, also while a clk_rx reset holds the correction, and it is applied at the next apply strobe (interval cycle 768) at which the NCO's multiples are complete. A write in interval cycles 640 to 767 is applied at the following interval's strobe, up to 1,151 lane cycles later.
    * - A write of CTRL.loop_en
      - Takes effect at the next snapshot. While the loop is open every snapshot is a reload, so the first update after closing starts from one interval of change.
    * - A write of CTRL.rate
-     - The glitch-free mux switches within a few cycles of both DAC clocks. The nominal step and gains of the new rate are used from the next apply strobe, and the error and integrator are kept.
+     - The glitch-free mux switches within a few cycles of both DAC clocks. The nominal step of the new rate enters the target as for a write of STEP_FULL or STEP_REDUCED, also while a clk_rx reset holds the correction. The next update uses the new rate's gains, also when it comes before that strobe. The error and integrator are kept.
    * - A host reset or a lane reset while words are in flight
      - Both FIFO pointers are cleared and the words are lost. The lanes output zero until the FIFO holds BO_DEPTH words again and a build-out is taken.
 

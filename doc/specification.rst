@@ -79,7 +79,7 @@ Configuration and status live in the domain that they control, and only AHB writ
    * - rst_host_n
      - ``host_ready`` falls with the reset and the write pointer is cleared. The reset is synchronized into the lane domain, where it clears the read pointer and stops the output (zero samples) until the FIFO again holds the build-out depth. Lane configuration, NCO and loop are not changed.
    * - rst_rx_n
-     - The capture register and the switch count are cleared. The reset is synchronized into the lane domain, where it discards any snapshot in flight, freezes the step at its last value and marks the next snapshot for an offset reload. No build-out is started.
+     - The capture register and the switch count are cleared. The reset is synchronized into the lane domain, where it discards any snapshot in flight, holds the loop's correction at its last value while the nominal step follows CTRL.rate and the step registers, and marks the next snapshot for an offset reload. No build-out is started.
    * - rst_ahb_n
      - The bus slave alone is reset. ``ahb_hreadyout`` is low while it is in reset. Lane, host and receive registers keep their values. A write already handed to another domain completes there with its full value, or not at all.
 
@@ -118,7 +118,7 @@ The lane side decides each cycle what the next carry does, from two registered b
 
 The re-seat never moves the read pointer back past a word that it has passed. The take was armed from a fill of at least BO_DEPTH after the last read, and the re-seat address comes from that same write pointer, so it is at or after the word that the take carry reads. Where it equals that word (the fill that armed the take was exactly BO_DEPTH), that word is read twice: by the take carry, and again as the first word after the re-seat. A re-seat moves the pointer forward by the fill minus BO_DEPTH words, which may be several. Because BO_DEPTH is at least 4, a carry that takes always finds words, so no carry both takes and underflows.
 
-The read pointer that clk_host sees is a copy in the lane domain that steps one word a cycle towards the read pointer, only forward, and is Gray-coded for the synchronizer. Because the read pointer never moves back, the copy is never ahead of it; the read pointer never passes the lane's copy of the write pointer, which never passes the write pointer itself. So the copy changes by one Gray code a cycle at most, except when a reset of the read side clears it, and never passes the write pointer. A lane reset clears the copy in one step, several bits at once, while the host side's synchronizer is not yet in reset, so a mixed code can reach the host's copy of the read pointer. It does no harm, because ``host_ready`` is low by then (section Resets) and the host side's pointers clear one edge later. After a forward re-seat of k words the copy closes the gap at 1 - s words a cycle, since the read pointer itself moves s words a cycle, and until it has caught up the host-side fill and ``host_ready`` count the skipped words as held. A word that the take carry reads and the re-seat lands on is not behind the copy, so the host does not overwrite it before its second read.
+The read pointer that clk_host sees is the sum of two copies in the lane domain, the crossing copy and the skip copy, each Gray-coded for its own two-flop synchronizers and stepped by one word at most a cycle, only forward. The crossing copy steps while the sum is behind the read pointer, and the skip copy also steps while the sum is two or more words behind. The host side adds the two synchronized copies into its registered copy of the read pointer. In normal running the read pointer steps by one word at most, the sum is never more than one word behind, and the skip copy stands still, so the crossing copy is the read pointer of the lane cycle before. After a forward re-seat of k words the sum closes the gap at 2 - s words a cycle, so it has caught up within k lane cycles at any step, and until then the host-side fill and ``host_ready`` count the words not yet passed as held. Each copy changes by one Gray code a cycle at most, and each synchronized copy is never ahead of its source, so the host's sum is never ahead of the read pointer. The read pointer never passes the lane's copy of the write pointer, which never passes the write pointer itself, so the sum never passes the write pointer. A lane reset clears both copies in one step, several bits at once, while the host side's synchronizers are not yet in reset, so mixed codes can reach the host's copy of the read pointer. It does no harm, because ``host_ready`` is low by then (section Resets) and the host side's pointers clear one edge later. A word that the take carry reads and the re-seat lands on is not behind the sum, so the host does not overwrite it before its second read.
 
 NCO
 ---
@@ -150,7 +150,7 @@ Window
 
 The lane keeps the last four words that arrived with ``rd_valid``: w3 (oldest), w2, w1 and w0 (newest). The window of a cycle is the 66 samples x(-1) = w3[31], x(0..31) = w2[0..31], x(32..63) = w1[0..31] and x(64) = w0[0], where w2 is the word that holds output 0. A phase is evaluated against the window as it stands before the word that arrived with it enters, so the window always runs two words ahead of the word that holds output 0, and the word read because of a carry is first used by the phase after that carry.
 
-The lane counts words that arrived since the last ``ph_realign``, saturating at four. Its outputs are zero in every cycle whose window holds a word that arrived before the last realign or a word that never arrived (count below four). After a lane reset the count is zero.
+The lane counts words that arrived since the last ``ph_realign``, saturating at four. Its outputs are zero in every cycle whose window holds a word that arrived before the last realign or a word that never arrived (count below four). The phase that arrives with the realign word is still evaluated against the old window, and the zero outputs start with the next phase. After a lane reset the count is zero.
 
 Sample index
 ~~~~~~~~~~~~
@@ -424,12 +424,14 @@ The error E is in units of 2^-16 input samples. The filter works in units of 2^-
 
 I is 88 bits, saturating. P can reach about 2^103, and the RTL holds it saturated to 89 bits. That gives the same anti-windup decisions and the same Q, because ``|I| < 2^87`` and ``|J| < 2^87``. The step target is S_eff = clamp(S_nom + ((S_nom * Q) >>> 32), 2^31, 2^32 - 1), where S_nom is the nominal step of the active rate. While the loop is open, Q is zero and the target is S_nom. A rate switch selects the other nominal step and gains and keeps E and I, because both are in relative units.
 
-The step target is computed after each update from Q and the nominal step, and again in interval cycle 640 from the last Q and the nominal step then in force, so a rate switch or a new nominal step reaches the NCO within an interval. The NCO applies the target at the strobe in interval cycle 768. The update itself ends about 40 cycles into the interval, because the snapshot handshake takes fewer than 12 lane cycles and the filter about 30. While the lane is frozen by a clk_rx reset the target is not recomputed. A snapshot is discarded when a build-out or a clk_rx reset falls in any cycle from its request to its arrival, inclusive. The interval counter is 0 in the first lane cycle in which the lane reset is released, and the request is made in that cycle. Q is computed from the integrator after its update.
+The step target is computed after each update from Q and the nominal step, and again in interval cycle 640 from the last Q and the nominal step then in force. The NCO applies the target at the strobe in interval cycle 768. A new nominal step (a write of CTRL.rate, STEP_FULL or STEP_REDUCED) therefore enters the target at the next update or at interval cycle 640, whichever comes first, and a write that lands in interval cycles 640 to 767 is applied at the following interval's strobe, up to 1,151 lane cycles after it. The update after a CTRL.rate write uses the new rate's gains, also when it comes before that strobe. The update itself ends about 40 cycles into the interval, because the snapshot handshake takes fewer than 12 lane cycles and the filter about 30. While the lane is frozen by a clk_rx reset no update is accepted, so Q is held, and the recompute in interval cycle 640 still takes the nominal step then in force. An update whose snapshot arrived before a clk_rx reset is seen still computes its target, and a target computed before a clk_rx reset is applied at the next strobe. A snapshot is discarded when a build-out or a clk_rx reset falls in any cycle from its request to its arrival, inclusive. The interval counter is 0 in the first lane cycle in which the lane reset is released, and the request is made in that cycle. Q is computed from the integrator after its update.
 
 Lock
 ~~~~
 
-A run count of updates is cleared by a reload, by an update with the loop open and by an update with ``|E|`` > LOCK_THRESH, and otherwise rises by one, saturating at LOCK_COUNT. STATUS.lock is set after an update that is not a reload, with the loop closed and the run count at LOCK_COUNT, and cleared after any other update.
+A run count of updates is cleared by a reload, by an update with the loop open and by an update with ``|E|`` > LOCK_THRESH, and otherwise rises by one, saturating at LOCK_COUNT. STATUS.lock is set after an update that is not a reload, with the loop closed and the run count at LOCK_COUNT, and cleared after any other update. A LOCK_COUNT of 0 sets lock after every update with the loop closed that is not a reload, whatever ``|E|``.
+
+The snapshot's receive phase is captured at a clk_rx edge two to three clk_rx cycles after the request, so D and E carry up to one clk_rx period of input samples even with a receive phase at exactly the nominal rate: 32 s T_rx / T_lane, which is 31 samples at full rate and 25 at reduced rate at s = 0.9. LOCK_THRESH must be set above that figure. Its reset value of one sample never reports lock with a real receive phase.
 
 Gains
 ~~~~~
@@ -453,11 +455,11 @@ A request that arrives while one is pending is merged with it. After a lane or h
 Largest depth while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane-side fill cannot reach every BO_DEPTH that the register accepts. While the lane side is running and the host writes whenever ``host_ready`` allows, the fill that decides a take is the host-side limit less the words read while the read pointer crosses to clk_host and the write pointer crosses back. Let F be that fill in lane cycle k, the lane's copy of the write pointer less the read pointer after the cycle's own carry, which arms a take for a carry in cycle k + 1. The register stages on the loop give its bound:
+The lane-side fill cannot reach every BO_DEPTH that the register accepts. While the lane side is running and the host writes whenever ``host_ready`` allows, the fill that decides a take is the host-side limit less the words read while the read pointer crosses to clk_host and the write pointer crosses back. Let F be that fill in lane cycle k, the lane's copy of the write pointer less the read pointer after the cycle's own carry, which arms a take for a carry in cycle k + 1. Here the carry of cycle k is the registered carry that enables the read of cycle k, which the NCO computed from the accumulator of cycle k - 1. The register stages on the loop give its bound:
 
 * The lane's copy of the write pointer in cycle k is the write pointer as it stood just before the lane edge that starts cycle k - 2: the Gray code is registered beside the write pointer, crosses two synchronizer flops and is registered once more.
 * ``host_ready`` is a clk_host flop loaded with "the host-side fill after this cycle's write is at most 123", and an accepted word is written one edge later. So two more words can be accepted after the last cycle in which that fill was 123, and the write pointer in clk_host cycle c is at most 125 words above the host's copy of the read pointer in cycle c - 3.
-* The host's copy in cycle c - 3 is the crossing copy as it stood at clk_host edge c - 5: two synchronizer flops and the host's registered copy. While the read pointer steps by one word at most, the crossing copy is the read pointer of the lane cycle before.
+* The host's copy in cycle c - 3 is the sum of the two copies as they stood at clk_host edge c - 5: two synchronizer flops and the host's registered copy. While the read pointer steps by one word at most, the skip copy stands still and the crossing copy is the read pointer of the lane cycle before.
 
 With c the clk_host cycle in which lane edge k - 2 falls, F <= 125 - m, where m is the number of carries in the n lane cycles that run from the one before the cycle holding clk_host edge c - 5 up to cycle k. Lane edge k - 2 falls 5 to 6 clk_host periods after that edge, so n >= ceil(5 T_host / T_lane) + 4, and because the clocks are asynchronous n takes this least value at some phase: 9 at full rate (5 x 714.28 / 740.74 = 4.82) and 8 at reduced rate (5 x 714.28 / 925.92 = 3.86). In n cycles at step s the NCO carries floor(n s) or floor(n s) + 1 times, so the largest fill that arms a take while running is
 
@@ -492,9 +494,9 @@ The top testbench's run ``bomax`` (seeds 1 to 10 on the ECO 1 RTL, ``make bench-
 Registers
 ---------
 
-The AHB-Lite slave decodes ``ahb_haddr[7:2]``. Only 32-bit accesses (``ahb_hsize`` 2) are served, and any other size, an unmapped address, or an access to a register whose domain is in reset gets a two-cycle ERROR response. Writes to read-only registers are ignored with OKAY. Each access to a lane, host or receive register is handed to that domain by a toggle handshake, so ``ahb_hreadyout`` is low for a few cycles.
+The AHB-Lite slave decodes ``ahb_haddr[7:2]``. Only 32-bit accesses (``ahb_hsize`` 2) are served, and any other size, an unmapped address, or an access to a register whose domain is in reset gets a two-cycle ERROR response. Writes to read-only registers are ignored with OKAY. Bits outside the fields read as zero. Each access to a lane, host or receive register is handed to that domain by a toggle handshake, so ``ahb_hreadyout`` is low for a few cycles.
 
-The handshake's address, write data and direction flops have no reset. An AHB reset while a write is in flight therefore leaves them stable until the other domain has captured them, and the write is done there with its full value or not at all. While the slave itself is in reset, ``ahb_hreadyout`` is low and ``ahb_hrdata`` is zero. An address phase that selects the slave while it is in reset (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high, with the data phase owned by another slave) is recorded in a flag that the AHB reset does not clear. The first data phase after release then gets ERROR, so the master never takes a lost write for a completed one.
+The handshake's address, write data and direction flops have no reset. An AHB reset while a write is in flight therefore leaves them stable until the other domain has captured them, and the write is done there with its full value or not at all. While the slave itself is in reset, ``ahb_hreadyout`` is low and ``ahb_hrdata`` is zero. A data phase of this slave that the reset cuts, and an address phase that selects the slave while it is in reset (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high, with the data phase owned by another slave), are recorded in a flag that the AHB reset does not clear. The data phase that stands at the release then gets a two-cycle ERROR, whether or not a cut write was done, so the master never takes a lost write for a completed one, nor a read's zero for the register's value.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +560,7 @@ The handshake's address, write data and direction flops have no reset. An AHB re
      - lane
      - RW
      - 64
-     - [6:0] build-out depth in words; a write below 4 sets 4 and above 120 sets 120
+     - [6:0] build-out depth in words; bits [31:7] of a write are ignored, and the clamp acts on bits [6:0]: below 4 sets 4 and above 120 sets 120
    * - 0x24
      - LOCK_THRESH
      - lane
@@ -576,7 +578,7 @@ The handshake's address, write data and direction flops have no reset. An AHB re
      - lane
      - RO, W1C
      - 0
-     - [0] lock, [1] running, [2] underflow (sticky, write 1 to clear), [3] build-out pending, [4] frozen (clk_rx reset seen)
+     - [0] lock, [1] running, [2] underflow (sticky, write 1 to clear), [3] build-out pending, [4] frozen, set while a clk_rx reset is seen and cleared by the first update after its release
    * - 0x30
      - FIFO_FILL
      - lane
@@ -642,7 +644,7 @@ The handshake's address, write data and direction flops have no reset. An AHB re
      - host
      - RO
      - 0
-     - [7:0] host-side fill, [8] ``host_ready``
+     - [7:0] host-side fill as registered at a clk_host edge, without a word then in the ingress register, [8] the ``host_ready`` loaded at the same edge, which counts that word
    * - 0x5C
      - RX_STATUS
      - rx
@@ -670,7 +672,7 @@ Every bound on a crossing is one period of the faster clock at most, given by a 
    * - write pointer, Gray
      - lane
      - two-flop synchronizer per bit
-   * - read pointer, Gray, a copy stepped one code a cycle towards the read pointer, only forward (section Read pipeline and pointer crossing)
+   * - read pointer, as two Gray copies, each stepped one code a cycle at most towards the read pointer, only forward, and added on the clk_host side (section Read pipeline and pointer crossing)
      - clk_host
      - two-flop synchronizer per bit
    * - snapshot request and acknowledge toggles
@@ -704,7 +706,7 @@ Every bound on a crossing is one period of the faster clock at most, given by a 
 Test
 ----
 
-Every flop is a scan flop except the glitch-free mux's own flops and the reset synchronizers with asynchronous assertion, which stay off the chains because their clocks or resets are not controlled by ``scan_clk`` in capture. The plain two-flop synchronizer of ``rst_dac_n`` into clk_host is a scan flop pair, and no chain ends on its first stage. Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with ``scan_en`` on their test enable. Each lane has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 40 chains: ``scan_in[7:0]`` are the top's own, and ``scan_in[8+8L+i]`` is chain i of lane L. In the RTL the scan outputs are tied low, and chains are stitched by location after the first global placement. Every chain holds the flops of one clock domain only, so no shift path crosses domains and no lockup latch is needed. In shift ``scan_clk`` reaches each domain through that domain's test mux and tree, so the domains' insertions differ by up to about 1 ns. The shift constraints give each test mux output a clock of its own and time each port, and each scan port's chain, from the mean arrival of its own domain. The D pins of the scan flops and the enables of the clock gates capture nothing in shift and are not timed there. The lane clock and clk_host have chains of 1,000 to 2,000 flops, and clk_rx and clk_ahb, with about 110 flops each, have one short chain each.
+Every flop is a scan flop except the glitch-free mux's own flops and the reset synchronizers with asynchronous assertion, which stay off the chains because their clocks or resets are not controlled by ``scan_clk`` in capture. The plain two-flop synchronizer of ``rst_dac_n`` into clk_host is a scan flop pair, and no chain ends on its first stage. Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with ``scan_en`` on their test enable. Each lane has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 40 chains: ``scan_in[7:0]`` are the top's own, and ``scan_in[8+8L+i]`` is chain i of lane L. In the RTL the scan outputs are tied low, and chains are stitched by location after the first global placement. The registers that ECO 3 adds each join the chain of a neighbour in their own domain (section RTL freeze). Every chain holds the flops of one clock domain only, so no shift path crosses domains and no lockup latch is needed. In shift ``scan_clk`` reaches each domain through that domain's test mux and tree, so the domains' insertions differ by up to about 1 ns. The shift constraints give each test mux output a clock of its own and time each port, and each scan port's chain, from the mean arrival of its own domain. The D pins of the scan flops and the enables of the clock gates capture nothing in shift and are not timed there. The lane clock and clk_host have chains of 1,000 to 2,000 flops, and clk_rx and clk_ahb, with about 110 flops each, have one short chain each.
 
 Speed grade g15
 ---------------
@@ -713,9 +715,9 @@ The speed grade g15 is the released block with the full-rate lane clock clk_dac_
 a lane) in place of 1.35 GHz. Everything else keeps its release 1.3 value: clk_dac_b at 1.08 GHz, clk_host at 1.40
 GHz, clk_rx at 1.25 GHz, clk_ahb at 500 MHz, scan_clk at 200 MHz, the three modes, the ports and their budgets, the
 register map and every target of this specification. It is the same design: the frozen lane RTL, the top RTL with
-both ECO patches, the latency of 14 lane cycles, the outline, pins, floorplan, power grid, the clock tree's
-structure, and the glitch-free mux's cells and wires as ECO 2 left them. The released design keeps building and
-signing off beside it. This section gives what differs.
+the three ECO patches, the latency of 14 lane cycles, the outline, pins, floorplan, power grid, the clock tree's
+structure, and the glitch-free mux's cells and wires as ECO 2 left them, on ECO 3's routed top. The released design
+keeps building and signing off beside it. This section gives what differs.
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +768,7 @@ it: clk_dac_a is 666.67 ps in every mode that defines it (all three at the top),
 666.67 ps in full mode and keeps 925.92 ps and 5,000 ps in reduced and shift. The crossing bounds follow the
 periods. The released file bounds host and lane crossings by one period of the faster of the two clocks, which is
 clk_host's 714.28 ps in the release and clk_dac_a's 666.67 ps in the grade, so the release's constraints are
-unchanged. The grade's design descriptions (``designs/txrs_lane_g15.json``, and the top's written from ECO 2's by
+unchanged. The grade's design descriptions (``designs/txrs_lane_g15.json``, and the top's written from ECO 3's by
 ``scripts/grade_design.py``) give clk_dac_a 0.66667 ns, and the sign-off configurations ``txrs_lane_g15`` and
 ``txrs_top_g15`` add the goal ``period_ns`` at most 0.66667 to the locked limits of their level.
 
@@ -874,3 +876,5 @@ RTL freeze
 The RTL described here is frozen at commit 9e47e5c. A later change to it needs a reason from a report, a review or a failing test, named in its commit message.
 
 The frozen RTL in ``rtl/`` stays as release 1.0 built it, and release 1.0 is rebuilt from it unchanged. Release 1.1 changes it by one functional ECO, kept as a patch in ``eco/eco1/`` that the build applies to a copy of the RTL and then to the routed 1.0 top (section ECO 1 of the flow's notes). The reason is the failing bench run ``bopending``: the frozen RTL takes a pending build-out while running only once the fill after the carry's own read is at least BO_DEPTH + 1, one word more than section Phase build-out gives, and with the host stream matched to the reads the fill stays at BO_DEPTH. The patch takes it at BO_DEPTH, running or not, with the read pipeline of section Read pipeline and pointer crossing unchanged. The lanes do not change.
+
+The hand-off's top takes a third functional ECO, kept as a patch in ``eco/eco3/`` on top of those of ECO 1 and ECO 2 and applied to the routed ECO 2 top (section ECO 3 of the flow's notes). Its reasons are the failing bench runs ``ahbcut``, ``rxrate`` and ``rxrate_closed`` and case 9 of the FIFO control's testbench. The slave answers a data phase cut by ``rst_ahb_n`` with ERROR (section Registers), the read pointer crosses to clk_host as two copies (section Read pipeline and pointer crossing), and the target is recomputed in interval cycle 640 also while the lane is frozen (section Update). This specification describes the RTL with all three patches. The lanes do not change.
