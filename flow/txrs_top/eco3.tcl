@@ -415,10 +415,48 @@ foreach register [concat $registers $new_registers] {
 }
 report_worst_slack -max -digits 1
 set_dont_use [get_lib_cells $::env(TXRS_ECO_DONT_USE)]
-# A gate that synthesis shares between cones can drive loads in several units: a new inverter of scan_mode
-# drove the AHB slave and the FIFO control, 130 um apart, at a slew of 0.49 ns by sign-off's extraction, which
-# the placement estimates did not show. New wires are held to 60 um.
+repair_design -slew_margin 10 -cap_margin 10
+
+# A gate of the test ports that synthesis shares between cones drives loads in several units: an inverter of
+# scan_mode drove the AHB slave and the FIFO control, 130 um apart, at a slew of 0.49 ns by sign-off's
+# extraction. The flow's constraints hold the ports constant, so repair leaves such nets alone. Their wires are
+# held to 60 um, with every other net kept, since shorter wires elsewhere only slowed the new logic.
+set test_ports {scan_mode scan_en}
+set test_nets {}
+set inputs_of [dict create]
+foreach line $plan {
+  if { [lindex $line 0] eq "pin" } {
+    lassign $line - name pin kind source
+    if { ![[[$block findInst $name] findITerm $pin] isOutputSignal] } {
+      dict lappend inputs_of $name [expr { $kind eq "port" && $source in $test_ports }]
+    }
+  }
+}
+foreach inst $added {
+  set name [$inst getName]
+  if { ![dict exists $inputs_of $name] || [lsearch [dict get $inputs_of $name] 0] >= 0 } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend test_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "txrs eco3: nets driven from the test ports alone: $test_nets"
+set other_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![$net isDoNotTouch] && [$net getName] ni $test_nets } {
+    lappend other_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $other_nets]
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch [get_nets $other_nets]
 check_moved repair_design
 repair_timing -setup -setup_margin $::env(TXRS_ECO_SETUP_MARGIN) -remap -verbose
 check_moved "setup repair"
