@@ -63,8 +63,9 @@ model-pullin:
 model-pullin-g15:
 	python3 -m model.pullin --grade g15 --jobs 4
 
-# the sign-off bench of the hand-off's RTL (ECO 3), and the lane's coverage
-bench: $(ECO3)/design.json
+# the sign-off bench of the hand-off's RTL (ECO 3, whose design description flow/txrs_top/eco3.mk adds as a
+# prerequisite), and the lane's coverage
+bench:
 	$(SIGNOFF) run signoff/txrs_top_eco3.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
 	$(SIGNOFF) run signoff/txrs_lane.toml --only coverage -j 8 --out $(BUILD)/signoff/bench_lane
 	python3 scripts/check_latency.py --log "$(BUILD)/signoff/bench/bench/run.test=latency.log" --pending signoff/pending

@@ -174,6 +174,8 @@ ECO3_HANDOFF = HANDOFF=$(ECO3)/handoff HANDOFF_TOP_RESULTS=$(ECO3_FINAL) FLAT_RU
 handoff-eco3: $(ECO3_FINAL)/6_final.odb $(ECO3_FINAL)/6_final.spef
 	$(MAKE) --no-print-directory handoff-views $(ECO3_HANDOFF)
 
+bench: $(ECO3)/design.json
+
 eco3-bench: $(ECO3)/design.json
 	$(SIGNOFF) run signoff/txrs_top_eco3.toml --only lock,design,bench,mutants -j 7 --out $(BUILD)/signoff/bench_eco3
 
