@@ -71,14 +71,20 @@ ECO3_ANCHORS := 'u_fifo.crossing_sum*=u_fifo.crossing_gray'
 ECO3_SETUP_MARGIN := 20
 ECO3_HOLD_MARGIN := 20
 
-$(ECO3)/plan.txt: $(ECO3)/synth.v $(ECO2_FINAL)/6_final.v flow/common/eco_cone.py flow/txrs_top/eco3.mk
+# the ECO's settings, so that a change of them, and not of this file's dates, redoes the ECO
+$(ECO3)/settings.stamp: FORCE
+	@flow/stamp.sh $@ "$(ECO3_REGISTERS) | $(ECO3_ANCHORS) | $(ECO3_SETUP_MARGIN) $(ECO3_HOLD_MARGIN) | $(G15_DONT_USE)" \
+	  flow/common/eco_cone.py
+
+$(ECO3)/plan.txt: $(ECO3)/synth.v $(ECO2_FINAL)/6_final.v $(ECO3)/settings.stamp
 	python3 flow/common/eco_cone.py --netlist $< --routed $(ECO2_FINAL)/6_final.v \
 	  --lef $(CELL_LEFS) $(LANE_VIEWS)/txrs_lane.lef $(MACRO_LEF) \
 	  --registers $(foreach register,$(ECO3_REGISTERS),'$(register)') --anchor $(ECO3_ANCHORS) --places \
 	  --prefix eco3 --output $@.new
 	mv $@.new $@
 
-$(ECO3)/functional.odb: $(ECO3)/plan.txt $(ECO2_FINAL)/6_final.odb flow/txrs_top/eco3.tcl flow/txrs_top/route.tcl
+$(ECO3)/functional.odb: $(ECO3)/plan.txt $(ECO2_FINAL)/6_final.odb flow/txrs_top/eco3.tcl flow/txrs_top/route.tcl \
+  $(ECO3)/settings.stamp
 	mkdir -p $(@D) $(ECO3_REPORTS) $(ECO3_LOGS)
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_LIBS="$(call level_libs,txrs_top,ss)" TXRS_ODB=$(ECO2_FINAL)/6_final.odb \
 	  TXRS_ODB_SDC=$(ECO2_FINAL)/6_final.sdc TXRS_ECO_PLAN=$< TXRS_ECO_REPORT=$(ECO3_REPORTS)/eco3_changes.txt \
