@@ -1029,6 +1029,7 @@ The hand-off's top is release 1.3's top changed by ECO 3, with the same lanes. E
 * After a build-out that skips many words, ``host_ready`` frees the skipped words within a lane cycle for each word at any step, where earlier tops took k / (1 - s) lane cycles (specification, section Read pipeline and pointer crossing).
 * A write of CTRL.rate, STEP_FULL or STEP_REDUCED while ``rst_rx_n`` is asserted reaches the step at the next strobe (section Rate switch).
 * The FIFO macros' setup and hold times are timed with 10% added in the sign-off modes (section Known limits).
+* The glitch-free mux's cells and wires are ECO 2's, and every phase at the mux output is 370.37 ps at SS and FF with seeds 1 to 3 (``make eco3-switch``), as on ECO 2's top.
 
 ``make handoff`` writes the views of the ECO 3 top into ``build/eco3/handoff`` under the same names as above, with the lane's views beside them, and reads them back. Its rate-switch table comes from the ECO's seed-1 runs in ``build/eco3/switch``.
 

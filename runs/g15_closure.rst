@@ -218,3 +218,41 @@ Steps 3 and 4
 
 Not needed: no class was left that the ECOs could not close, so the lane was not placed again and no RTL was
 retimed.
+
+On ECO 3's top
+--------------
+
+The grade takes ECO 3's RTL and constraints, so its top starts from ECO 3's routed top, with the same two
+sessions. Step 1 on that top (``make build/g15/classes/top_released.txt``, flow's extraction, full mode at SS)
+gave 443 endpoints: loop and build-out -72.20 ps (``read_pointer[1]`` to ``u_bank0.take_armed``, ECO 1's logic
+behind the read pointer's new loads), NCO -57.40 ps, the lane boundary -46.03 ps and the banks -24.29 ps. Hold and
+the other modes met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (setup session, four threads)
+     - Rounds
+     - Setup after (own extraction)
+   * - the grade's settings, as on ECO 2's top
+     - all three undone: each round's slew and load repair buffered about 315 nets, and total slack fell from
+       -6,823 to -9,282 ps while the worst rose to -49 ps
+     - -69.33 ps, no change
+   * - the same session on ECO 2's top, for comparison
+     - two kept, as recorded above
+     - -15.24 ps
+   * - global routes laid afresh before the rounds
+     - as the first; the routes in memory still overflowed by 1,579 tracks (431 on ECO 2's top)
+     - -69.33 ps
+   * - ECO 3 with 80 ps of setup margin on its new logic, then the grade's settings
+     - as the first
+     - -69.93 ps
+   * - without the rounds' slew and load repair (``-skip_design``, kept in ``G15_TOP_ECO_EXTRA``)
+     - three kept
+     - -48.73 ps after the setup session, -48.78 ps after the hold session
+
+The overflow of the stored routes around the FIFO control, where ECO 3 placed its new logic, is the likely cause:
+new buffers there are priced with detours. It was not confirmed by a congestion map. The sign-off command read the
+grade's top at ``setup/full/SS: -0.040392 ns`` (``u_nco.carry_q[0]`` to ``u_fifo.st_bo_count[15]``, 180 of 17,313
+endpoints, -3.117 ns in all); every other mode and corner and hold met. Steps 3 and 4 of the plan (placing the
+new logic again, or retiming it) were not tried, so the grade's top is not closed on ECO 3.

@@ -596,3 +596,43 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - not run
      - 46,633 cells in the top, 32.8% of the placeable area
      - g15_reports.rst
+   * - eco3 forms 1 to 4
+     - txrs_top
+     - ECO 3 on ECO 2's routed top with four forms of the crossing's second copy, each timed by the flow's extraction at the grade's constraints; the first also by the sign-off command on timing (PASS, release constraints, no scan on its new registers)
+     - -128.73 to -91.33 (grade, class loop and build-out)
+     - not judged
+     - not judged
+     - not run (incremental)
+     - 0
+     - 293 to 329 cells added
+     - eco3.rst
+   * - eco3_s1
+     - txrs_top
+     - sign-off of the kept form with scan on its new registers: FAIL on design (15 bench runs, at most 12) and electrical (five pins at 0.4945 ns slew behind an inverter of scan_mode)
+     - met (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - not run (incremental)
+     - 0
+     - 317 cells added, 81 removed
+     - eco3.rst
+   * - eco3
+     - txrs_top
+     - ECO 3 as kept (make eco3, commit b681b97): test-port nets held to 60 um; SIGNOFF PASS txrs_top_eco3, 30 passed
+     - +12.8 (sign-off), +1.87 (flat)
+     - 0 (sign-off)
+     - +2.6 (sign-off, FF), +3.18 (flat, FF)
+     - not run (incremental)
+     - 0
+     - 505 cells added, 81 removed, SLVT 10.6%, 32.9% of the placeable area
+     - eco3.rst
+   * - g15_top_eco3
+     - txrs_top
+     - speed grade g15's timing ECO on ECO 3's routed top (make g15-top, without the rounds' slew and load repair), after four settings runs; SIGNOFF FAIL txrs_top_g15 on setup in the full mode at SS
+     - -40.4 (sign-off)
+     - -3,117 (sign-off)
+     - +2.6 (sign-off, FF)
+     - not run (incremental)
+     - 0
+     - 54 cells resized in the setup session, none in the hold session
+     - g15_closure.rst

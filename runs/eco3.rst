@@ -1,0 +1,187 @@
+ECO 3 on the routed ECO 2 top
+=============================
+
+ECO 3 mends three faults of the top RTL of releases 1.1 to 1.3.1 and judges the top with the FIFO macros' check
+derate, which the constraints had named but not set. It starts from ECO 2's routed database (``make eco2``,
+sha256 b7bd7399f92a46e1, byte for byte that of releases 1.3 and 1.3.1). All runs below are of 25 December 2026 in
+one build folder, on eight threads unless named.
+
+Faults and tests
+----------------
+
+Each fault has a run of the testbench that fails on the ECO 2 RTL and passes on the ECO 3 RTL, with seeds 1 to 3
+at 740.74 ps (``tb/README.rst``) and seeds 1 to 8 for the unit bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Test, on the ECO 2 RTL
+   * - a data phase cut by ``rst_ahb_n`` answered OKAY after the release
+     - ``ahb_slave``: the flag of a missed data phase was loaded in reset only with HREADY high
+     - ``ahbcut``: 36 failures a seed, every cut write and read answered OKAY
+   * - the host side counts a re-seat's skipped words as held for k / (1 - s) lane cycles
+     - ``fifo_ctrl``: one crossing copy, stepped one word a cycle towards a pointer that moves s words a cycle
+     - unit case 9: 94 words still counted 119 lane cycles after a re-seat of 103, and no take at BO_DEPTH 100
+   * - a CTRL.rate or STEP write during a receive reset does not reach STEP_EFF
+     - ``loop_filter``: the interval-cycle-640 recompute was gated by the freeze
+     - ``rxrate`` and ``rxrate_closed``: STEP_EFF 0xE6666666 at every strobe, 4 failures each
+
+The macro derate: with only ``-cell_delay`` set, the macros' 50 ps setup and hold times on ``wen_in`` were timed
+at 50 ps. The sign-off modes now add ``-cell_check`` 1.10 early and late, so they are timed at 55 ps.
+
+Crossing structure
+------------------
+
+The second copy of the read pointer went through four forms before the layout was kept. Each was laid out by the
+ECO stage and timed by the flow's extraction at the grade's constraints (``make
+build/g15/classes/top_released.txt``, class loop and build-out, full mode, SS), because the 666.67 ps of speed
+grade g15 binds where the release's 740.74 ps does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Worst path of the class
+     - Slack (ps)
+   * - gap = read pointer - (copy + skip copy), both steps from the gap
+     - ``crossing_pointer[4]`` to ``skip_gray[0]``
+     - -91.33
+   * - sum and sum + 1 in registers, compares, increment after the select
+     - ``read_pointer[2]`` to ``crossing_sum_plus_one[7]``
+     - -110.81
+   * - as above, every sum increment formed from the registers
+     - ``crossing_sum_plus_one[2]`` to ``skip_gray[4]``
+     - -128.73
+   * - as above, the copies' increments formed beside the compares too
+     - ``crossing_sum_plus_one[7]`` to ``skip_gray[5]``
+     - -93.85
+   * - the same, with the sum registers on the clock leaf of the Gray codes (kept)
+     - ``read_pointer[1]`` to ``u_bank0.take_armed`` (ECO 1's logic)
+     - -69.31
+
+Synthesis maps every form for the release's period, and its increments still come out as ripple chains behind
+the compares. The largest single cause was the clock leaf: a new register takes the leaf of a neighbour, and the
+sum registers first took that of ``crossing_pointer``, whose arrival at SS is 70 ps later than that of the Gray
+codes that they feed (515 against 445 ps). ``ECO3_ANCHORS`` now names the Gray codes' leaf for them. The worst
+path left is ECO 1's take logic, slowed by the new loads on the read pointer.
+
+Three more forms were tried after the slew repair below and dropped. XOR steps for the copies and their codes
+let synthesis merge ``crossing_pointer[7]`` into ``crossing_gray[7]``, or map a copy as an enable flop under
+another name, so the routed top kept a register that the new netlist lacks and the equivalence ran out of its
+500 s budget (INCONCLUSIVE). Kept increments of the sum gave flat setup of -26.80 ps in the release's full mode.
+
+Sign-off and slew
+-----------------
+
+The first sign-off run of the kept form failed two checks:
+
+* ``design``: ``bench/runs: 15 runs (at most 12)``. The three new runs left the sign-off bench for CI and the
+  seed campaigns.
+* ``electrical``: five pins over the 320 ps slew limit in every mode at SS, worst ``eco3_5/A1`` at 0.4945 ns.
+  One INVx1 of ``scan_mode`` that synthesis shares between the AHB slave's and the FIFO control's cones drove
+  loads 130 um apart. The flow's constraints hold ``scan_mode`` constant and repair leaves such a net alone, and
+  the placement estimates showed no violation.
+
+Holding every new wire to 60 um took the flat setup of the full mode at SS from +4.76 to -13.86 ps, so only the
+nets that gates of the test ports alone drive are held to 60 um now, with every other net kept (one net, four
+buffers). The ECO stage repeats byte for byte: two runs from the same inputs gave the same functional and final
+databases (final sha256 be05846f4f6ae2c1 before this last change).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO 2 top (release 1.3)
+     - ECO 3 top
+   * - cells added / removed / start cells moved
+     - 0 / 0 / 3 (mux)
+     - 505, of them 48 registers and 199 from the new logic's repair (189 buffers) / 81 / 0
+   * - routed netlist against the patched RTL
+     - EQUIVALENT
+     - EQUIVALENT
+   * - router violations
+     - 0
+     - 0
+   * - flat setup, full and reduced at SS (own extraction)
+     - +11.55 / +70.75 ps
+     - +1.87 / +13.16 ps
+   * - flat hold at FF
+     - +3.00 ps
+     - +3.18 ps
+   * - lane clock skew / insertion at SS, clk_host skew
+     - 50.8 / 539.8 ps, 17.2 ps
+     - 51.0 / 539.9 ps, 16.7 ps
+   * - scan chains
+     - 40 chains, 6,981 scan flops
+     - 40 chains, 6,997 scan flops, SCAN FLUSH PASS; four-state PASS
+   * - SLVT share, utilization
+     - 10.4%, 32.6%
+     - 10.6%, 32.9%
+   * - seed campaign (``make bench-seeds-eco3``)
+     - 220 passed (ECO 1 RTL)
+     - SEEDS PASS: 250 passed, 0 failed
+   * - FIFO control unit bench, broken copies
+     - 8 seeds, 24 copies
+     - 8 seeds passed, 27 of 27 copies fail as expected
+
+Sign-off verdict and figures: section Sign-off below.
+
+Sign-off
+--------
+
+``make signoff-lane`` and ``make signoff-eco3`` on the kept ECO 3 (final DEF sha256 d33732887dab086e, database
+b7d08225d05ddb95, rebuilt byte for byte by a later sequential ``make eco3``), on eight threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS txrs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  frozen       7 of 7 items passed, 107 s
+           note: clock_tree: frozen.except allows 48 changes
+           note: placement: frozen.except allows 81 changes
+   PASS  electrical   19 of 19 items passed, 278 s
+   PASS  slack        63 of 63 items passed, 280 s
+           note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  mutants      2 of 2 items passed, 2033 s
+   PASS  drc          3 of 3 items passed, 2173 s
+   SIGNOFF PASS txrs_top_eco3: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - ECO 2 top (release 1.3)
+     - ECO 3 top
+   * - setup, full / reduced / shift at SS
+     - +27.2 / +73.5 / +294.6 ps
+     - +12.8 / +30.4 / +294.1 ps
+   * - hold, worst (FF)
+     - +2.2 ps
+     - +2.6 ps
+   * - power, top with lanes and macros (estimate)
+     - 519.4 mW
+     - 519.7 mW
+   * - IR drop, full mode (estimate)
+     - 1.76%
+     - 1.76%
+   * - cells after synthesis
+     - 21,647
+     - 20,825
+   * - coverage, lines / branches; mutants, all / control
+     - passed, figures not recorded
+     - 97.4% / 96.8%; 100% / 95.0%, passed
+
+Own reports on the kept ECO 3: ``make eco3-checks`` (layout, cells, shift-mode exceptions: PASS, utilization
+32.9% OPEN as listed), ``make eco3-equiv`` (EQUIVALENT), ``make eco3-flat`` (every mode and corner met, figures
+above), ``make eco3-gate`` (SCAN FLUSH PASS on 40 chains, FOURSTATE PASS on the synthesized and routed netlists),
+``make eco3-switch`` (SWITCH PASS at SS and FF with seeds 1 to 3: every phase at the mux output 370.37 ps, arcs
+44.57 / 44.57 ps at SS and 23.74 / 23.74 ps at FF, aligned output 0 lane cycles after each of the 20 switches),
+``make eco3-latency`` (14 lane cycles in every lane, both rates), ``make fifo-unit`` and ``fifo-unit-broken``
+(8 seeds passed; 27 of 27 broken copies failing as expected) and ``make bench-seeds-eco3`` (250 passed, 0 failed).
+
+Not run on ECO 3: power and IR drop by mode with the project's own runs (``make power``, ``make power-zero``), and
+a release run from a clean checkout.
