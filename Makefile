@@ -319,7 +319,9 @@ top-route: top-place $(TOP)/cts.stamp
 	  --final-report $(TOP_ECO_REPORTS)/6_finish.rpt --pending signoff/pending
 
 # ECO on the routed top, as a flow variant of its own: the DAC outputs' surplus hold buffers, judged one mode
-# and one corner a session on the extracted top, are removed and their nets routed again
+# and one corner a session on the extracted top, are removed and their nets routed again. They are judged as
+# release 1.0 judged them, without the FIFO macros' check derate, since every later ECO starts from this top.
+# ECO 3 is judged with it.
 TOP_FINAL := $(TOP)/results/asap7/txrs_top/eco
 MODES := full reduced shift
 TOP_ECO_REPORTS := $(TOP)/reports/asap7/txrs_top/eco
@@ -334,7 +336,7 @@ TOP_ECO_PAD_CELL := BUFx2_ASAP7_75t_R
 $(TOP_FINAL)/hold_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/txrs_top/eco_hold_select.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(ASAP7_DIR) TXRS_LIBS="$(call level_libs,txrs_top,ff)" TXRS_ODB=$(TOP_RESULTS)/6_final.odb \
-	  TXRS_SPEF=$(TOP_RESULTS)/6_final.spef TXRS_SDC=$(TXRS_CONSTRAINTS)/txrs_top/$*.sdc TXRS_OUT=$@ \
+	  TXRS_SPEF=$(TOP_RESULTS)/6_final.spef TXRS_SDC=$(TXRS_CONSTRAINTS)/txrs_top/$*.sdc TXRS_OUT=$@ TXRS_MACRO_CHECK_DERATE=0 \
 	  $(if $(filter shift,$*),TXRS_ECO_ENDPOINTS=$(TOP_FINAL)/endpoints_shift.txt \
 	  TXRS_ECO_ENDPOINT_MARGIN=$(TOP_ECO_PAD_MARGIN_PORT)) \
 	  $(call PNR,4) flow/txrs_top/eco_hold_select.tcl > $(@:.txt=.log) 2>&1 || { tail $(@:.txt=.log); exit 1; }
