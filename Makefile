@@ -256,7 +256,9 @@ $(TOP)/synth/stats.json: $(TOP)/synth.v flow/netlist_stats.py
 # makes synthesis give up on the whole lane clock.
 TOP_FLOW_MODE ?= full
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The top's layout flow runs on the full mode's constraints without the FIFO macros' check derate, as release
+# 1.0 was laid out, so that the top that every later ECO starts from is rebuilt unchanged (derates.sdc).
+TOP_FLOW = TXRS_MACRO_CHECK_DERATE=0 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/txrs_top/config.mk WORK_HOME=$(CURDIR)/$(TOP) \
   LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) LANE_GDS=$(CURDIR)/$(LANE_RESULTS)/6_final.gds TOP_FLOW_MODE=$(TOP_FLOW_MODE) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
