@@ -183,5 +183,17 @@ above), ``make eco3-gate`` (SCAN FLUSH PASS on 40 chains, FOURSTATE PASS on the 
 ``make eco3-latency`` (14 lane cycles in every lane, both rates), ``make fifo-unit`` and ``fifo-unit-broken``
 (8 seeds passed; 27 of 27 broken copies failing as expected) and ``make bench-seeds-eco3`` (250 passed, 0 failed).
 
+Hand-off: ``make handoff-eco3`` wrote every view of ECO 3's top and its lanes into ``build/eco3/handoff`` and read
+each back, ``HANDOFF PASS: 0 failures``, with ``switch_test.rst: PASS at SS (shortest high 370.37 ps, low 370.37
+ps, 0 lane cycles) and PASS at FF``.
+
+Reproduction: CI from a fresh clone first stopped at ECO 2 (``u_clocks.u_lane_mux.u_gate_b.u_icg was legalized to
+317.52 1.35 MX, not 317.520 1.62 R0``). The top's layout flow and the 1.0 top's hold ECO read the full mode's
+constraints, and with the check derate in them the clean build's global placement diverged (3_3_place_gp), where
+this build's 1.0 top dated from before the derate. Both now run with ``TXRS_MACRO_CHECK_DERATE=0``, and a fresh
+clone of commit 9242b2c then rebuilt the 1.0 top (063fbec6d1553492, after its hold ECO 322072eee7c21466), ECO 1
+(e3b03f91e910c1ae), ECO 2 (b7bd7399f92a46e1) and ECO 3 (b7d08225d05ddb95, final DEF d33732887dab086e) byte for
+byte, with the same frozen start.
+
 Not run on ECO 3: power and IR drop by mode with the project's own runs (``make power``, ``make power-zero``), and
 a release run from a clean checkout.

@@ -241,9 +241,12 @@ the other modes met.
    * - the same session on ECO 2's top, for comparison
      - two kept, as recorded above
      - -15.24 ps
-   * - global routes laid afresh before the rounds
+   * - global routes laid afresh before the rounds (``global_route -allow_congestion``)
      - as the first; the routes in memory still overflowed by 1,579 tracks (431 on ECO 2's top)
      - -69.33 ps
+   * - every net's stored routes cleared, then a full global route before the rounds
+     - as the first; the new routes overflow by 1,519 tracks, so the congestion is in the placement
+     - -72.23 ps
    * - ECO 3 with 80 ps of setup margin on its new logic, then the grade's settings
      - as the first
      - -69.93 ps
@@ -251,8 +254,9 @@ the other modes met.
      - three kept
      - -48.73 ps after the setup session, -48.78 ps after the hold session
 
-The overflow of the stored routes around the FIFO control, where ECO 3 placed its new logic, is the likely cause:
-new buffers there are priced with detours. It was not confirmed by a congestion map. The sign-off command read the
+A full global route of ECO 3's top overflows by 1,519 tracks, against 431 in the stored routes of ECO 2's top, so
+ECO 3's 505 new cells, most of them beside the FIFO control, crowd the routing there, and new buffers are priced with
+detours. Where the overflow lies was not mapped. The sign-off command read the
 grade's top at ``setup/full/SS: -0.040392 ns`` (``u_nco.carry_q[0]`` to ``u_fifo.st_bo_count[15]``, 180 of 17,313
 endpoints, -3.117 ns in all); every other mode and corner and hold met. Steps 3 and 4 of the plan (placing the
 new logic again, or retiming it) were not tried, so the grade's top is not closed on ECO 3.
