@@ -195,5 +195,10 @@ clone of commit 9242b2c then rebuilt the 1.0 top (063fbec6d1553492, after its ho
 (e3b03f91e910c1ae), ECO 2 (b7bd7399f92a46e1) and ECO 3 (b7d08225d05ddb95, final DEF d33732887dab086e) byte for
 byte, with the same frozen start.
 
+CI: ``.ci/run`` from a fresh clone of commit 9242b2c with an empty HOME exited 0 after 1,463 s. It built ECO 3 to
+the same database (b7d08225d05ddb95), proved it EQUIVALENT, passed its checks, the sign-off bench of the ECO 3
+configuration, the FIFO control's bench and broken copies, bocarry with its six broken copies and the old model,
+and the seed-1 runs switchpend, bomax, ahbcut, rxrate and rxrate_closed.
+
 Not run on ECO 3: power and IR drop by mode with the project's own runs (``make power``, ``make power-zero``), and
 a release run from a clean checkout.
