@@ -54,7 +54,7 @@ step signoff make -k signoff || status=1
 # the hand-off and the three release runs side by side, four threads each
 step handoff make -k handoff &
 h=$!
-step release-eco2 signoff run signoff/txrs_top_eco2.toml --release -j 4 --out build/release/txrs_top_eco2 &
+step release-eco3 signoff run signoff/txrs_top_eco3.toml --release -j 4 --out build/release/txrs_top_eco3 &
 r1=$!
 step release-lane-g15 signoff run signoff/txrs_lane_g15.toml --release -j 4 --out build/release/txrs_lane_g15 &
 r2=$!
