@@ -187,3 +187,16 @@ eco3-bench: $(ECO3)/design.json
 
 signoff-eco3: eco3 $(ECO3)/design.json $(ECO3)/synth.v signoff/txrs_top_eco3.frozen.toml
 	$(SIGNOFF) run signoff/txrs_top_eco3.toml -j 8 --record --out $(BUILD)/signoff/txrs_top_eco3
+
+# congestion of a fresh global route of ECO 2's and ECO 3's routed tops, where the grade's timing ECO is priced
+.PHONY: eco3-congestion
+eco3-congestion: $(ECO3)/congestion_eco2.rpt $(ECO3)/congestion_eco3.rpt
+	@for label in eco2 eco3; do \
+	  echo "$$label: $$(grep -c '^violation type' $(ECO3)/congestion_$$label.rpt) overflowing gcell edges"; \
+	done
+$(ECO3)/congestion_%.rpt: $(TOP)/results/asap7/txrs_top/%/6_final.odb flow/common/congestion.tcl flow/txrs_top/route.tcl
+	mkdir -p $(@D)
+	TXRS_ODB=$< TXRS_OUT=$@.new TXRS_ROUTE_TCL=flow/txrs_top/route.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(call PNR,4) flow/common/congestion.tcl > $(@:.rpt=.log) 2>&1 || { tail $(@:.rpt=.log); exit 1; }
+	test -f $@.new
+	mv $@.new $@
