@@ -183,6 +183,9 @@ above), ``make eco3-gate`` (SCAN FLUSH PASS on 40 chains, FOURSTATE PASS on the 
 ``make eco3-latency`` (14 lane cycles in every lane, both rates), ``make fifo-unit`` and ``fifo-unit-broken``
 (8 seeds passed; 27 of 27 broken copies failing as expected) and ``make bench-seeds-eco3`` (250 passed, 0 failed).
 
+Release bars: ``signoff run signoff/txrs_top_eco3.toml --release -j 8`` on the same build gave ``SIGNOFF PASS
+txrs_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults`` (1,901 s).
+
 Hand-off: ``make handoff-eco3`` wrote every view of ECO 3's top and its lanes into ``build/eco3/handoff`` and read
 each back, ``HANDOFF PASS: 0 failures``, with ``switch_test.rst: PASS at SS (shortest high 370.37 ps, low 370.37
 ps, 0 lane cycles) and PASS at FF``.

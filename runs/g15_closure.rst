@@ -256,7 +256,8 @@ the other modes met.
 
 A full global route of ECO 3's top overflows by 1,519 tracks, against 431 in the stored routes of ECO 2's top, so
 ECO 3's 505 new cells crowd the routing, and new buffers are priced with detours. A congestion report of a fresh
-global route with the flow's layer adjustments (every net's stored routes cleared) places it: 30 overflowing
+global route with the flow's layer adjustments (every net's stored routes cleared, ``make eco3-congestion``)
+places it: 30 overflowing
 gcell edges on ECO 3's top, all at x 298.7 to 305.5 um and y about 224 um, beside the FIFO control, 26 of them
 crossed by ECO 3's own nets, against one edge on ECO 2's top, beside bank 1. The sign-off command read the
 grade's top at ``setup/full/SS: -0.040392 ns`` (``u_nco.carry_q[0]`` to ``u_fifo.st_bo_count[15]``, 180 of 17,313
