@@ -63,15 +63,10 @@ proc is_buffer { inst } {
 # A port leaf is met on the net of its buffer tree whose driver stands nearest the logic being replaced, as the
 # start's own loads are: the port net itself can run to the die edge, and an input under case analysis gets no
 # buffer from repair.
-proc port_net { name } {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  if { $bterm eq "NULL" } {
-    error "txrs eco3: no port $name"
-  }
-  set best [$bterm getNet]
+proc tree_net { root } {
+  set best $root
   set best_distance 1e30
-  set nets [list $best]
+  set nets [list $root]
   set index 0
   while { $index < [llength $nets] } {
     set net [lindex $nets $index]
@@ -92,6 +87,24 @@ proc port_net { name } {
     }
   }
   return $best
+}
+proc port_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    error "txrs eco3: no port $name"
+  }
+  return [tree_net [$bterm getNet]]
+}
+
+# A register's output that repair has buffered is met in the same way, on its buffer tree: the scan flops'
+# single output (QN of SDFHx1) is weak, and a new load on it slowed the read pointer's paths by 4 ps at SS.
+proc register_net { net } {
+  set driver [driver_of $net]
+  if { $driver eq "NULL" || ![regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]] } {
+    return $net
+  }
+  return [tree_net $net]
 }
 
 # the changed registers' cones, from the patched synthesis
@@ -191,6 +204,10 @@ foreach line $plan {
     }
     inst {
       set net [[[find_inst $source] findITerm $source_pin] getNet]
+      if { $net ne "NULL" && ![[[$block findInst $name] findITerm $pin] isOutputSignal] } {
+        lassign [near_place $name] ::reference_x ::reference_y
+        set net [register_net $net]
+      }
     }
     port {
       lassign [near_place $name] ::reference_x ::reference_y
@@ -207,19 +224,59 @@ foreach line $plan {
   lappend touched [$net getName]
 }
 
-# a new register's clock pin joins the leaf clock net of its neighbour
+# New registers take the clock from a leaf of their own: for each leaf of the tree that their neighbours hang
+# on, a copy of that leaf's buffer on the same parent net. Hung on the neighbours' leaf itself, 32 new
+# registers doubled its load and wire, and the read pointer's clock came 12 ps later at SS, which every path
+# from the pointer paid.
+set own_leaves [dict create]
+set clock_cells {}
+proc own_leaf { clock_net } {
+  set name [$clock_net getName]
+  if { [dict exists $::own_leaves $name] } {
+    return [dict get $::own_leaves $name]
+  }
+  set block [ord::get_db_block]
+  set driver [driver_of $clock_net]
+  if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+    error "txrs eco3: the clock net $name has no buffer as its driver"
+  }
+  set leaf_buffer [$driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if { $parent eq "NULL" } {
+    error "txrs eco3: the leaf buffer [$leaf_buffer getName] has no input net"
+  }
+  set index [dict size $::own_leaves]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "eco3_clkbuf_$index"]
+  set net [odb::dbNet_create $block "eco3_clknet_$index"]
+  $net setSigType CLOCK
+  if { [$clock_net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule [$clock_net getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::added $buffer
+  lappend ::clock_cells $buffer
+  dict set ::synthesized [$buffer getName] clock
+  lappend ::touched [$parent getName] [$net getName]
+  puts $::report "leaf [$buffer getName] ([[$leaf_buffer getMaster] getName]) on [$parent getName], beside [$leaf_buffer getName]"
+  dict set ::own_leaves $name $net
+  return $net
+}
 foreach line $plan {
   if { [lindex $line 0] ne "clock" } {
     continue
   }
   lassign $line - name pin anchor
-  set clock_net [[[find_inst $anchor] findITerm $pin] getNet]
-  if { $clock_net eq "NULL" } {
+  set anchor_net [[[find_inst $anchor] findITerm $pin] getNet]
+  if { $anchor_net eq "NULL" } {
     error "txrs eco3: $anchor/$pin has no clock net"
   }
+  set clock_net [own_leaf $anchor_net]
   [[find_inst $name] findITerm $pin] connect $clock_net
   lappend touched [$clock_net getName]
-  puts $report "clock [[find_inst $name] getName] on [$clock_net getName] beside $anchor"
+  puts $report "clock [[find_inst $name] getName] on [$clock_net getName] beside $anchor on [$anchor_net getName]"
 
   # The new register joins its neighbour's chain just ahead of it, on the same scan enable, so the chain keeps
   # one clock domain and its end.
@@ -322,8 +379,12 @@ while { [llength $dead] > 0 } {
 puts "txrs eco3: [llength $added] cells added, [llength $removed] dead cells removed"
 
 # The new cells start at the registers that they feed, which the flow placed for this logic's timing, and are
-# legalized around them with every other cell locked.
+# placed and legalized from there with every other cell locked; the new leaf buffers start at the leaves that
+# they copy.
 foreach inst $added {
+  if { $inst in $clock_cells } {
+    continue
+  }
   lassign [near_place [$inst getName]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -369,6 +430,11 @@ foreach inst [$block getInsts] {
   }
 }
 check_moved "the new cells' first places"
+# The global placer moves only the new cells, the locked ones being fixed to it, and spreads them from those
+# first places into rows with room (the settings are the ECO's, in its make include).
+puts "txrs eco3: global placement of the new cells: $::env(TXRS_ECO_PLACE)"
+global_placement {*}$::env(TXRS_ECO_PLACE)
+check_moved "the new cells' global placement"
 detailed_placement
 check_moved "legalizing the new cells"
 foreach inst $locked {
@@ -402,6 +468,11 @@ foreach net [$block getNets] {
   }
 }
 set_dont_touch [get_nets $frozen_nets]
+# the new leaves are part of the clock tree, which the repair leaves alone
+foreach inst $clock_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
 set legal {}
 foreach inst [$block getInsts] {
   if { [info exists is_frozen([$inst getName])] && [$inst getPlacementStatus] eq "PLACED" } {
