@@ -56,9 +56,9 @@ G15_MORE_ROUNDS ?= 0
 # that three rounds end without (setup at -9.0 ps against -14.0 ps by the session's own extraction). The clock
 # tree's cells and nets stay kept.
 G15_ECO_EXTRA ?= -all_gains
-# On ECO 3's top the rounds' slew and load repair buffered 315 nets and lost more total slack than the round
-# gained (-6,823 to -9,282 ps), so every round was undone and the session changed nothing; without it the rounds
-# are kept (runs/g15_closure.rst, section ECO 3).
+# On ECO 3's top the rounds go without their slew and load repair: with it, the setup session bought 557
+# buffers and ended at -9.82 ps by its own extraction, without it 80 buffers and -6.01 ps (runs/g15_closure.rst,
+# section On ECO 3's top).
 G15_TOP_ECO_EXTRA ?= -all_gains -skip_design
 # no logic is rebuilt (the frozen start keeps the logic), no register is copied, and the clock tree is not
 # changed at the end of a narrow miss
