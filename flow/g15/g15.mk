@@ -134,6 +134,8 @@ G15_TOP_FINAL := $(TOP)/results/asap7/txrs_top/g15
 G15_TOP_REPORTS := $(TOP)/reports/asap7/txrs_top/g15
 G15_TOP_LOGS := $(TOP)/logs/asap7/txrs_top/g15
 G15_TOP_KEEP := u_clocks.u_lane_mux.*
+# the full mode's constraints with more room for the scan outputs, which the flat sessions need (the file says why)
+G15_TOP_ECO_SDC := flow/g15/eco_full.sdc
 G15_TOP_LIBS = $(G15_LANE_VIEWS)/txrs_lane_$(1).lib $(MACRO_LIB)
 G15_TOP_FLOW = $(subst $(CURDIR)/$(LANE_VIEWS),$(CURDIR)/$(G15_LANE_VIEWS),$(subst $(CURDIR)/$(LANE_RESULTS)/6_final.gds,$(CURDIR)/$(G15_LANE_FINAL)/6_final.gds,$(TOP_FLOW)))
 
@@ -143,13 +145,13 @@ $(G15_TOP)/txrs_lane_g15.lef: $(G15_LANE_VIEWS)/txrs_lane.lef
 	cp $< $@
 
 $(G15_TOP)/eco_setup.odb: $(ECO3_FINAL)/6_final.odb $(G15_TOP)/txrs_lane_g15.lef $(G15_LANE_VIEWS)/txrs_lane_ss.lib \
-  flow/common/timing_eco.tcl flow/txrs_top/route.tcl $(TOP_SDC) $(G15_TOP_SDC)
+  flow/common/timing_eco.tcl flow/txrs_top/route.tcl $(TOP_SDC) $(G15_TOP_SDC) $(G15_TOP_ECO_SDC)
 	mkdir -p $(@D) $(G15_TOP_LOGS) $(G15_TOP_REPORTS)
-	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1,$(G15_TOP_ECO_EXTRA))
+	$(call g15_eco,setup,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)),$<,$@,$(G15_TOP_LOGS)/5_4_eco_setup.log,$(CURDIR)/$(G15_TOP_ECO_SDC),$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_setup_changes.txt,$(G15_TOP_REPORTS)/eco_setup_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,$(G15_TOP)/txrs_lane_g15.lef,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1,$(G15_TOP_ECO_EXTRA))
 
 $(G15_TOP_FINAL)/5_route.odb: $(G15_TOP)/eco_setup.odb $(G15_LANE_VIEWS)/txrs_lane_ff.lib flow/g15/g15.mk
 	mkdir -p $(@D)
-	$(call g15_eco,hold,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)) $(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/constraints/txrs_top_g15/full.sdc,$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1,$(G15_TOP_ECO_EXTRA))
+	$(call g15_eco,hold,$(call g15_corner,ss,$(call G15_TOP_LIBS,ss)) $(call g15_corner,ff,$(call G15_TOP_LIBS,ff)),$<,$@,$(G15_TOP_LOGS)/5_5_eco_hold.log,$(CURDIR)/$(G15_TOP_ECO_SDC),$(G15_TOP_KEEP),$(G15_TOP_REPORTS)/eco_hold_changes.txt,$(G15_TOP_REPORTS)/eco_hold_drc.rpt,$(CURDIR)/flow/txrs_top/route.tcl,MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7,,,$(G15_TOP_THREADS),$(G15_TOP_ROUNDS),1,$(G15_TOP_ECO_EXTRA))
 
 # the changes of both sessions against ECO 3's top
 $(G15_TOP_REPORTS)/eco_changes.txt: $(G15_TOP_FINAL)/5_route.odb scripts/g15_changes.py

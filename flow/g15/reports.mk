@@ -26,7 +26,14 @@ G15_FLAT_VARIABLES := FLAT_RUN=$(G15_FLAT) FLAT_CONSTRAINTS=txrs_top_g15 TOP_FIN
   TOP_FINAL_SPEF=$(G15_TOP_SPEF) LANE_FINAL_NETLIST=$(G15_LANE_NETLIST) LANE_FINAL_SPEF=$(G15_LANE_SPEF)
 G15_FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(G15_FLAT)/$(mode)_$(corner)/report.txt))
 
+# With the routed files held old (-o), a session is not redone when they change, so a session whose recorded
+# inputs no longer match the files is removed first.
 g15-flat: $(G15_TOP_NETLIST) $(G15_TOP_SPEF) $(G15_LANE_NETLIST) $(G15_LANE_SPEF)
+	for session in $(dir $(G15_FLAT_SESSIONS)); do \
+	  if test -f $$session/inputs.txt && ! sha256sum --check --status $$session/inputs.txt; then \
+	    echo "g15-flat: $$session was timed on other inputs and is timed again"; rm -f $$session/report.txt; \
+	  fi; \
+	done
 	-$(MAKE) --no-print-directory $(G15_KEEP) -k -j $(FLAT_JOBS) $(G15_FLAT_VARIABLES) $(G15_FLAT_SESSIONS)
 	status=0; \
 	python3 scripts/flat_summary.py --run $(G15_FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
@@ -115,7 +122,15 @@ G15_SWITCH_REPORTS := $(foreach seed,$(G15_SWITCH_SEEDS),$(foreach corner,ss ff,
 
 # a table for each seed, then the verdict: the target fails unless every run passes. The monitor's copy is a
 # prerequisite here too, since the runs' status is ignored and a failed copy would leave earlier reports judged.
+# As for the flat sessions, a corner's timing and runs from another database or extraction are removed first.
 g15-switch: $(G15_TOP_FINAL)/6_final.odb $(G15_TOP_SPEF) $(G15_LANE_LIBS) $(G15)/tb.stamp $(G15_SWITCH_MONITOR)
+	for corner in ss ff; do \
+	  if test -d $(G15_SWITCH)/$$corner && ! { sha256sum --check --status $(G15_SWITCH)/$$corner/database.txt \
+	      && sha256sum --check --status $(G15_SWITCH)/$$corner/parasitics.txt; }; then \
+	    echo "g15-switch: the $$corner timing is of another layout and is made again"; \
+	    rm -rf $(G15_SWITCH)/$$corner $(G15_SWITCH)/run_$${corner}_seed*; \
+	  fi; \
+	done
 	-$(MAKE) --no-print-directory $(G15_KEEP) -k -j $(G15_SWITCH_JOBS) $(G15_SWITCH_REPORTS)
 	status=0; \
 	for seed in $(G15_SWITCH_SEEDS); do \
