@@ -174,6 +174,14 @@ $(LANE)/reports/place_timing.txt: $(LANE_RESULTS)/3_place.odb flow/common/timing
 	  openroad -no_init -gui -exit flow/common/picture.tcl > $(@:.png=.log) 2>&1 || { tail $(@:.png=.log); exit 1; }
 	test -s $@
 
+# the north band east of the middle gap on a routed top, where the FIFO control and ECO 3's logic stand
+%/reports/fifo.png: %/final.def flow/common/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TXRS_LEFS="$(CELL_LEFS) $(wildcard $(LANE_VIEWS)/txrs_lane.lef) $(MACRO_LEF)" \
+	  TXRS_DEF=$< TXRS_PICTURE=$(CURDIR)/$@ TXRS_LAYERS="M1 M2 M3 M4 M5 M6 M7" TXRS_AREA="250.0 198.0 371.8 248.1" \
+	  openroad -no_init -gui -exit flow/common/picture.tcl > $(@:.png=.log) 2>&1 || { tail $(@:.png=.log); exit 1; }
+	test -s $@
+
 $(LANE)/reports/stage_times.txt: $(LANE_RESULTS)/3_place.odb flow/stage_times.sh
 	flow/stage_times.sh $(LANE) > $@
 	@cat $@

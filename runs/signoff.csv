@@ -86,33 +86,33 @@ txrs_top_eco3,bench_cycles,8027
 txrs_top_eco3,bench_dac_samples_per_cycle,128
 txrs_top_eco3,bench_steady_from_ns,547
 txrs_top_eco3,bench_steady_to_ns,2766
-txrs_top_eco3,cell_area_um2,6016.96
+txrs_top_eco3,cell_area_um2,6000.57
 txrs_top_eco3,core_area_um2,90931.2
 txrs_top_eco3,die_area_um2,92265.7
 txrs_top_eco3,excepted_endpoints,27917
 txrs_top_eco3,exceptions,42
-txrs_top_eco3,hold_slack_ns,0.002644
+txrs_top_eco3,hold_slack_ns,0.002315
 txrs_top_eco3,max_delays_ns,8.18094
 txrs_top_eco3,period_ns,0.74074
-txrs_top_eco3,power_mw,519.695
-txrs_top_eco3,setup_slack_ns,0.012836
+txrs_top_eco3,power_mw,519.613
+txrs_top_eco3,setup_slack_ns,0.023968
 txrs_top_eco3,synth_cells,20825
 txrs_top_eco3,timed_endpoints,48299
-txrs_top_eco3,wire_length_um,403227
+txrs_top_eco3,wire_length_um,395440
 txrs_top_g15,bench_cycles,8036
 txrs_top_g15,bench_dac_samples_per_cycle,128
 txrs_top_g15,bench_steady_from_ns,501
 txrs_top_g15,bench_steady_to_ns,2498
-txrs_top_g15,cell_area_um2,6018
+txrs_top_g15,cell_area_um2,6114.63
 txrs_top_g15,core_area_um2,90931.2
 txrs_top_g15,die_area_um2,92265.7
 txrs_top_g15,excepted_endpoints,27917
 txrs_top_g15,exceptions,42
-txrs_top_g15,hold_slack_ns,0.002643
+txrs_top_g15,hold_slack_ns,0.002441
 txrs_top_g15,max_delays_ns,8.10687
 txrs_top_g15,period_ns,0.66667
-txrs_top_g15,power_mw,588.464
-txrs_top_g15,setup_slack_ns,-0.040392
+txrs_top_g15,power_mw,589.053
+txrs_top_g15,setup_slack_ns,0.002048
 txrs_top_g15,synth_cells,20825
 txrs_top_g15,timed_endpoints,48299
-txrs_top_g15,wire_length_um,403141
+txrs_top_g15,wire_length_um,398151
