@@ -1023,7 +1023,7 @@ Release 1.3 is release 1.1's top changed by ECO 2, with the same lanes. ECO 2 ad
 ECO 3
 -----
 
-The hand-off's top is release 1.3's top changed by ECO 3, with the same lanes. ECO 3 replaces the logic of 26 registers and adds 48, all in the shared logic of the north band, with every start cell in its place (run record of ECO 3). Pins, outline, keep-out and abstract are those of 1.0, so a chip built around an earlier abstract takes the ECO 3 top unchanged. For integration:
+The hand-off's top is release 1.3's top changed by ECO 3, with the same lanes. ECO 3 replaces the logic of 26 registers and adds 48 with two leaf clock buffers, all in the shared logic of the north band, with every start cell in its place (run record of ECO 3). Pins, outline, keep-out and abstract are those of 1.0, so a chip built around an earlier abstract takes the ECO 3 top unchanged. For integration:
 
 * A data phase that ``rst_ahb_n`` cuts is answered with a two-cycle ERROR after the release (interface, section Where requests meet), where earlier tops answered OKAY.
 * After a build-out that skips many words, ``host_ready`` frees the skipped words within a lane cycle for each word at any step, where earlier tops took k / (1 - s) lane cycles (specification, section Read pipeline and pointer crossing).

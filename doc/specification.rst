@@ -855,18 +855,21 @@ closure):
 
 1. The released routed lane and ECO 3's routed top, timed at the grade's constraints with no change
    (``make g15-classes-released``), miss setup at SS in full mode only: the lane by 58.5 ps (sign-off), in the
-   Farrow multiply-add, tap select and output ports; the top by 72.2 ps by the flow's extraction, in the loop and
-   build-out behind the read pointer, the NCO, the DAC outputs across the lane boundary and the bank read
+   Farrow multiply-add, tap select and output ports; the top by 60.0 ps by the flow's extraction, in the NCO's
+   paths into the banks' take logic, the loop, the DAC outputs across the lane boundary and the bank read
    addresses. Hold at FF and both other modes meet.
 2. A timing ECO on each routed database as a scripted stage (``flow/common/timing_eco.tcl``, ``make g15-lane``
    and ``make g15-top``): threshold swaps (flops stay LVT), sizing and buffering on extracted wires, routed
    again round by round, and hold repair. Clock gates, the clock network's cells and nets, registers of other
    flavours than LVT and, at the top, the glitch-free mux's cells and nets are kept out, and the clock tree's
    cells are locked in place. The top takes the grade's lane abstract first, and its six wires that then broke a
-   rule against the lane's new obstructions are routed again. The lane's ECO meets the grade at sign-off. On ECO 2's
-   top the top's ECO met it as well, but on ECO 3's top it leaves setup at -40.4 ps at sign-off, because the
-   rounds that repair slew and load lost more total slack than they gained there and are left out, and the top is
-   not closed. A new placement of ECO 3's logic or RTL retiming, the plan's next steps, has not been tried.
+   rule against the lane's new obstructions are routed again. Both ECOs meet the grade at sign-off. The top's
+   rounds go without their slew and load repair, which cost more slack than it gained there, and time the scan
+   outputs with 25 ps more outside than the constraints give (``flow/g15/eco_full.sdc``), the room that the flat
+   sessions take from them. ECO 3 places its new
+   logic with the global placer and clocks its new registers from leaf buffers of their own (section ECO 3 of the
+   flow's notes), so that its new logic neither crowds the FIFO control's channel nor delays the read pointer's
+   clock; no RTL is retimed.
 
 Limits
 ~~~~~~

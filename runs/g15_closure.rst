@@ -255,11 +255,160 @@ the other modes met.
      - -48.73 ps after the setup session, -48.78 ps after the hold session
 
 A full global route of ECO 3's top overflows by 1,519 tracks, against 431 in the stored routes of ECO 2's top, so
-ECO 3's 505 new cells crowd the routing, and new buffers are priced with detours. A congestion report of a fresh
-global route with the flow's layer adjustments (every net's stored routes cleared, ``make eco3-congestion``)
-places it: 30 overflowing
-gcell edges on ECO 3's top, all at x 298.7 to 305.5 um and y about 224 um, beside the FIFO control, 26 of them
-crossed by ECO 3's own nets, against one edge on ECO 2's top, beside bank 1. The sign-off command read the
+ECO 3's 505 new cells crowd the routing, and new buffers are priced with detours. The sign-off command read the
 grade's top at ``setup/full/SS: -0.040392 ns`` (``u_nco.carry_q[0]`` to ``u_fifo.st_bo_count[15]``, 180 of 17,313
-endpoints, -3.117 ns in all); every other mode and corner and hold met. Steps 3 and 4 of the plan (placing the
-new logic again, or retiming it) were not tried, so the grade's top is not closed on ECO 3.
+endpoints, -3.117 ns in all); every other mode and corner and hold met.
+
+A congestion report of that top, taken by ``make eco3-congestion`` as then written, gave 30 overflowing gcell
+edges at x 298.7 to 305.5 um and y about 224 um, beside the FIFO control, 26 of them crossed by ECO 3's nets,
+against one edge on ECO 2's top. That report was not of a fresh route: its global route ran over the stored
+wires, routed nothing, and the report held the markers of each database's last route, for ECO 3 those of the
+ECO's own incremental route (which logs the same 30 edges over the adjusted capacity). The report now drops every
+signal wire first. So taken, a fresh route of that ECO 3 top's placement reads 296 tracks past 115% of the
+comfortable fill, against 281 on ECO 2's: the crowding was in the routes that the ECO laid, more than in its
+placement.
+
+ECO 3 placed again
+~~~~~~~~~~~~~~~~~~
+
+Step 3 of the plan, on ECO 3 itself (``flow/txrs_top/eco3.tcl`` and ``eco3.mk``, commit 19d1116), in the runs of
+the evening of 25 December 2026 in the same build folder. Reading the
+failing paths of the grade's top (``report_failing_paths``) and the clock arrivals against ECO 2's top gave three
+causes, each mended in the ECO rather than on a path:
+
+* Placement: ECO 3 legalized its 319 new cells straight from the registers that they feed, so they filled the
+  FIFO control's channel between bank 3's macros (72% full) and spilled east across ``u_bank3.u_ram3``; its
+  incremental global route first overflowed by 157 tracks and left 30 gcell edges over the adjusted capacity.
+  The new cells are now spread by the global placer (``global_placement -incremental -routability_driven
+  -density 0.6 -pad_left 1 -pad_right 1``) with every other cell locked; no edge is left over the adjusted
+  capacity, and no start cell moved.
+* Clock: the 48 new registers hung on their neighbours' leaf nets. Leaf ``clknet_leaf_54__2998_`` went from 33
+  to 65 sinks and from 29 to 64 um of wire, reaching across the macro, and the read pointer's clock came 12.4 ps
+  later at SS (494.1 to 506.5 ps), which every path from the pointer paid. Each such leaf now gets a copy of its
+  buffer on the same parent net (``eco3_clkbuf_0`` and ``_1``, BUFx8), kept out of the repair and listed with the
+  new registers in the frozen check's exceptions; the pointer's clock is 496.9 ps.
+* Load: the new cones read the read pointer at the scan flops' weak QN (SDFHx1), whose delay rose from 73.0 to
+  77.0 ps at SS. A new load on a register output that repair has buffered now joins the nearest buffer of its
+  tree, as port loads already did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 3 variant (flow's extraction, full mode at SS, routed ECO database before fill)
+     - Setup at 1.35 GHz
+     - Grade's constraints, worst / total, no grade ECO
+     - read_pointer[0] to u_bank0.take_armed
+   * - ECO 2's top, for comparison
+     - +16.6
+     - -57.4 / -5,934
+     - -35.7
+   * - ECO 3 as first laid out
+     - +1.9
+     - -72.2 / -6,617
+     - (-72.2 from read_pointer[1])
+   * - the new cells by the global placer
+     - +13.5
+     - -60.5 / -6,312
+     -
+   * - and the new registers on leaf buffers of their own
+     - +12.3
+     - -61.8 / -6,163
+     - -47.4
+   * - and register outputs met on their buffer trees (kept)
+     - +14.1
+     - -60.0 / -6,084
+     - -37.2
+
+The grade's two sessions (``make g15-top``) on each variant, and the sign-off command's timing group on the
+grade's top (``signoff run signoff/txrs_top_g15.toml --only timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 3 variant
+     - After the grade's ECO (own extraction)
+     - Sign-off, setup full / SS
+   * - as first laid out
+     - -48.8 ps, total -5,628 ps
+     - -40.4 ps, 180 endpoints
+   * - the global placer and own leaves
+     - -18.8 ps, total -112 ps
+     - -11.8 ps, 2 endpoints (``read_pointer[0]`` to ``u_bank0.take_armed``, ``scan_in[38]`` to lane 3)
+   * - and register outputs met on their buffer trees (kept)
+     - -3.7 ps, one endpoint
+     - +3.079 ps; hold +2.628 ps at FF
+
+On the kept top the grade's setup session without the rounds' slew and load repair ended at -6.01 ps with 80
+buffers, and a trial session with it at -9.82 ps with 557, so ``-skip_design`` stays. A fresh route of the kept
+top's placement reads 250 tracks past 115% (``make eco3-congestion``; ECO 2's 281). Step 1 on the kept top
+(``make build/g15/classes/top_released.txt``) gives 327 endpoints in full mode at SS: NCO -59.98 ps
+(``u_nco.carry_q[0]`` to ``u_bank0.take_armed``), loop and build-out -40.89 ps, the lane boundary -36.16 ps and
+the banks -20.58 ps, with hold and the other modes met, against 443 endpoints and -72.20 ps on the first layout.
+Step 4 (retiming) is not needed.
+
+Flat timing and the scan outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make g15-flat`` on that grade's top read -27.39 ps in the full mode at SS at ``scan_out[2]`` (from
+``u_loop.u_datapath.step_target[5]``, TNS -31.06 ps; ``u_bank0.take_armed`` -3.68 ps), against -25.15 ps on ECO
+2's top. The grade's ECO had upsized NCO gates on the net of that output's buffer chain (``load_slew12008``, 8.81
+to 10.85 fF) and shifted ``load_slew29015``, so the path's arrival rose by 14.9 ps (1,085.69 to 1,100.56 ps), which
+its own timing allowed (-3.8 ps at the top by the flow's extraction): the constraints time a scan output against
+the register at the mean clock arrival of its chain's clock, and in the flat sessions that register lies in lane
+1 (``u_lane1/u_tap_select.coefficients[1080]``), whose early clock parts from the launch near the root. The
+grade's top ECO now times the full mode with ``flow/g15/eco_full.sdc``, the constraints with 25 ps more outside
+on the scan outputs, which covers the 23.6 ps between the two readings; sign-off and the flat sessions read the
+constraints unchanged (commit 156c12d).
+
+That run also found ``g15-flat`` and ``g15-switch`` keeping sessions of the earlier layout, since their sub-makes
+hold the routed files old (``-o``); both now remove a session or corner whose recorded input sums no longer match
+(``runs/g15_reports.rst``, section Changes made for these runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - The grade's top on ECO 3 placed again
+     - Before the scan outputs' room
+     - After (kept)
+   * - setup session / hold session, own extraction
+     - -6.01 / -3.66 ps, 80 and 1,173 buffers
+     - -8.19 / -4.99 ps (with the room), 97 and 1,185 buffers
+   * - ``scan_out[2]`` at the top, flow's extraction
+     - -3.78 ps
+     - +28.02 ps
+   * - flat, full mode at SS
+     - -27.39 ps (``scan_out[2]``), TNS -31.06 ps
+     - -4.96 ps (``read_pointer[0]`` to ``u_bank0.take_armed``), one endpoint
+   * - flat hold at FF
+     - +2.55 ps
+     - +3.32 ps
+   * - sign-off, setup full / SS
+     - +3.079 ps (``--only timing``)
+     - +2.048 ps
+   * - sign-off, hold
+     - +2.628 ps
+     - +2.441 ps (``host_data[367]``)
+
+Sign-off of the kept grade, in the same build (``make signoff`` for the lane, ``make signoff-g15-top`` after the
+change), each on eight threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS txrs_lane_g15: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   PASS  slack        63 of 63 items passed, 220 s
+   SIGNOFF OPEN txrs_top_g15 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, faults, record
+
+The four open items are the listed ``resets`` cause (design review, section Speed grade g15, finding T5). The
+top's setup is +2.0 / +52.2 / +220.0 ps (full, reduced, shift at SS) and hold +2.4 ps; power 589.1 mW and IR drop
+1.89% (estimates). The grade's own reports on it: ``make g15-checks`` (SLVT 27.4% lane, 10.8% top; utilization
+open as listed), ``make g15-equiv`` (both EQUIVALENT), ``make g15-gate`` (SCAN FLUSH PASS on 8 and 40 chains,
+FOURSTATE PASS), ``make g15-switch`` (SWITCH PASS at SS and FF with seeds 1 to 3, every phase 333.34 ps),
+``make g15-mux`` (arcs 44.57 / 44.57 ps at SS, 23.74 / 23.74 ps at FF), ``make g15-latency`` (14 lane cycles).
+``make g15-power`` fails on the top's 2.01% VDD drop in the full mode at TT (its zero-delay estimate, as in
+``runs/g15_reports.rst``), and ``make g15-handoff`` writes and reads back every view and fails on one item,
+``database_full_ss.log of txrs_top: worst setup -4.96 ps, hold +20.27 ps``, the flow's extraction, where release
+1.4's record gave -2.79 ps. The seed campaign on the grade's bench was not run again: RTL and bench are unchanged.
+
+Against ECO 2's top, the grade's sign-off setup at the top is +2.0 ps against +2.7 ps, and the read-back 2.2 ps
+lower; without the scan outputs' room sign-off read +3.1 ps but flat -27.39 ps.
+

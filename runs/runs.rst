@@ -636,3 +636,33 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - 54 cells resized in the setup session, none in the hold session
      - g15_closure.rst
+   * - eco3 placement trials
+     - txrs_top
+     - ECO 3 laid out again on ECO 2's routed top (flow/txrs_top/eco3.tcl): the new cells by the global placer; then new registers on leaf buffers of their own; then register outputs met on their buffer trees; timed by the flow's extraction at 1.35 GHz and at the grade's constraints
+     - +13.5, +12.3, +14.1 (own); grade -60.5, -61.8, -60.0
+     - 0 (own); grade -6,312, -6,163, -6,084
+     - not judged
+     - the ECO's route: one gcell edge over the adjusted capacity, then none (30 on the first layout)
+     - 0
+     - 319 cells from the plan
+     - eco3.rst
+   * - eco3 placed again
+     - txrs_top
+     - ECO 3 as kept (make eco3, commit 19d1116, final database 22716876050f145d); SIGNOFF PASS txrs_top_eco3, 30 passed
+     - +24.0 (sign-off), +11.55 (flat)
+     - 0 (sign-off)
+     - +2.3 (sign-off, FF), +3.02 (flat, FF)
+     - not run (incremental); fresh route of the placement: 250 tracks past 115% (296 first layout, 281 ECO 2)
+     - 0
+     - 330 cells added, 80 removed, SLVT 10.5%, 32.8% of the placeable area
+     - eco3.rst
+   * - g15_top_eco3 placed again
+     - txrs_top
+     - speed grade g15's timing ECO (make g15-top) on ECO 3 placed again, first with unchanged settings (the placement and own leaves alone gave -11.8 ps at sign-off on 2 endpoints; all three changes +3.1 ps, flat -27.39 ps), then with 25 ps more room on the scan outputs (flow/g15/eco_full.sdc); SIGNOFF OPEN txrs_top_g15, 26 passed, open only on the listed resets miss; flat -4.96 ps
+     - +2.0 (sign-off), -4.96 (flat)
+     - 0 (sign-off), -4.96 (flat)
+     - +2.4 (sign-off, FF), +3.32 (flat, FF)
+     - not run (incremental)
+     - 0
+     - 97 buffers added in the setup session, 1,185 in the hold session
+     - g15_closure.rst
