@@ -865,8 +865,8 @@ closure):
    cells are locked in place. The top takes the grade's lane abstract first, and its six wires that then broke a
    rule against the lane's new obstructions are routed again. Both ECOs meet the grade at sign-off. The top's
    rounds go without their slew and load repair, which cost more slack than it gained there, and time the scan
-   outputs with 25 ps more outside than the constraints give (``flow/g15/eco_full.sdc``), the room that the flat
-   sessions take from them. ECO 3 places its new
+   outputs with 10 ps more outside than the constraints give (``flow/g15/eco_full.sdc``), so that the flat
+   sessions, which read them about 24 ps worse, keep them within the figure of ECO 2's top. ECO 3 places its new
    logic with the global placer and clocks its new registers from leaf buffers of their own (section ECO 3 of the
    flow's notes), so that its new logic neither crowds the FIFO control's channel nor delays the read pointer's
    clock; no RTL is retimed.

@@ -355,10 +355,12 @@ Flat timing and the scan outputs
 to 10.85 fF) and shifted ``load_slew29015``, so the path's arrival rose by 14.9 ps (1,085.69 to 1,100.56 ps), which
 its own timing allowed (-3.8 ps at the top by the flow's extraction): the constraints time a scan output against
 the register at the mean clock arrival of its chain's clock, and in the flat sessions that register lies in lane
-1 (``u_lane1/u_tap_select.coefficients[1080]``), whose early clock parts from the launch near the root. The
-grade's top ECO now times the full mode with ``flow/g15/eco_full.sdc``, the constraints with 25 ps more outside
-on the scan outputs, which covers the 23.6 ps between the two readings; sign-off and the flat sessions read the
-constraints unchanged (commit 156c12d).
+1 (``u_lane1/u_tap_select.coefficients[1080]``), whose early clock parts from the launch near the root, 23.6 ps
+worse than at the top. The grade's top ECO now times the full mode with ``flow/g15/eco_full.sdc``, the
+constraints with more outside on the scan outputs; sign-off and the flat sessions read the constraints unchanged.
+The first room tried was the whole gap, 25 ps (commit 156c12d); it drew the ECO's rounds from the top's own worst
+path, which then met sign-off by less than on ECO 2's top, so the room kept is 10 ps, which with the ECO's 3 ps of
+setup margin keeps the flat reading within ECO 2's figure.
 
 That run also found ``g15-flat`` and ``g15-switch`` keeping sessions of the earlier layout, since their sub-makes
 hold the routed files old (``-o``); both now remove a session or corner whose recorded input sums no longer match
@@ -368,47 +370,54 @@ hold the routed files old (``-o``); both now remove a session or corner whose re
    :header-rows: 1
 
    * - The grade's top on ECO 3 placed again
-     - Before the scan outputs' room
-     - After (kept)
+     - No room
+     - 25 ps of room
+     - 10 ps of room (kept)
    * - setup session / hold session, own extraction
      - -6.01 / -3.66 ps, 80 and 1,173 buffers
-     - -8.19 / -4.99 ps (with the room), 97 and 1,185 buffers
+     - -8.19 / -4.99 ps, 97 and 1,185 buffers
+     - -4.47 / -1.87 ps
    * - ``scan_out[2]`` at the top, flow's extraction
      - -3.78 ps
      - +28.02 ps
+     - +4.25 ps
    * - flat, full mode at SS
      - -27.39 ps (``scan_out[2]``), TNS -31.06 ps
      - -4.96 ps (``read_pointer[0]`` to ``u_bank0.take_armed``), one endpoint
+     - -19.44 ps (``scan_out[2]``), TNS -21.31 ps
    * - flat hold at FF
      - +2.55 ps
      - +3.32 ps
+     - +3.31 ps
    * - sign-off, setup full / SS
      - +3.079 ps (``--only timing``)
      - +2.048 ps
+     - +3.343 ps (``u_nco.carry_q[0]`` to ``u_fifo.st_bo_count[15]``)
    * - sign-off, hold
      - +2.628 ps
      - +2.441 ps (``host_data[367]``)
+     - +2.901 ps (``host_data[367]``)
 
-Sign-off of the kept grade, in the same build (``make signoff`` for the lane, ``make signoff-g15-top`` after the
-change), each on eight threads:
+Sign-off of the kept grade, in the same build (``make signoff`` for the lane; ``make signoff-g15-top`` after
+the last change, 27 min), each on eight threads:
 
 .. code-block:: text
 
    SIGNOFF PASS txrs_lane_g15: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
-   PASS  slack        63 of 63 items passed, 220 s
+   PASS  slack        63 of 63 items passed, 393 s
    SIGNOFF OPEN txrs_top_g15 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, faults, record
 
 The four open items are the listed ``resets`` cause (design review, section Speed grade g15, finding T5). The
-top's setup is +2.0 / +52.2 / +220.0 ps (full, reduced, shift at SS) and hold +2.4 ps; power 589.1 mW and IR drop
-1.89% (estimates). The grade's own reports on it: ``make g15-checks`` (SLVT 27.4% lane, 10.8% top; utilization
-open as listed), ``make g15-equiv`` (both EQUIVALENT), ``make g15-gate`` (SCAN FLUSH PASS on 8 and 40 chains,
-FOURSTATE PASS), ``make g15-switch`` (SWITCH PASS at SS and FF with seeds 1 to 3, every phase 333.34 ps),
-``make g15-mux`` (arcs 44.57 / 44.57 ps at SS, 23.74 / 23.74 ps at FF), ``make g15-latency`` (14 lane cycles).
-``make g15-power`` fails on the top's 2.01% VDD drop in the full mode at TT (its zero-delay estimate, as in
+top's setup is +3.3 / +52.2 / +220.0 ps (full, reduced, shift at SS) and hold +2.9 ps; power 589.0 mW and IR drop
+1.89% (estimates). Against ECO 2's top (+2.7 ps setup, +2.2 ps hold at sign-off; -25.15 ps flat; -2.79 ps at the
+hand-off's read-back) every one of these is as good or better. The grade's own reports on it: ``make g15-checks``
+(SLVT 27.4% lane, 10.9% top; utilization open as listed), ``make g15-equiv`` (both EQUIVALENT), ``make g15-gate``
+(SCAN FLUSH PASS on 8 and 40 chains, FOURSTATE PASS), ``make g15-switch`` (SWITCH PASS at SS and FF with seeds 1
+to 3, every phase 333.34 ps), ``make g15-mux`` (arcs 44.57 / 44.57 ps at SS, 23.74 / 23.74 ps at FF), ``make
+g15-latency`` (14 lane cycles), ``make g15-flat`` (-19.44 ps at ``scan_out[2]``, the rest met). ``make g15-power``
+fails, as before, on the top's 2.01% VDD drop in the full mode at TT (its zero-delay estimate, as in
 ``runs/g15_reports.rst``), and ``make g15-handoff`` writes and reads back every view and fails on one item,
-``database_full_ss.log of txrs_top: worst setup -4.96 ps, hold +20.27 ps``, the flow's extraction, where release
-1.4's record gave -2.79 ps. The seed campaign on the grade's bench was not run again: RTL and bench are unchanged.
-
-Against ECO 2's top, the grade's sign-off setup at the top is +2.0 ps against +2.7 ps, and the read-back 2.2 ps
-lower; without the scan outputs' room sign-off read +3.1 ps but flat -27.39 ps.
-
+``database_full_ss.log of txrs_top: worst setup -1.86 ps, hold +20.42 ps``, the flow's extraction. A first
+hand-off run had read back views of the 25 ps layout, since the sub-make holds the routed files old; the target
+now writes its folder anew each time. The seed campaign on the grade's bench was not run again: RTL and bench are
+unchanged.

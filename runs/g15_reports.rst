@@ -374,7 +374,7 @@ Changes made for these runs
 
 ``flow/power/power.mk`` took the lane, its views, the constraints and the bench from the release whatever ``POWER_TOP`` named. These are now variables with the released defaults, and ``POWER_ZERO_COMPARE`` leaves out the comparison for a configuration without sign-off figures.
 
-A sub-make does not inherit ``-o``, and ``flat-sessions`` starts one of its own, so ``g15-flat`` makes the session files itself and every sub-make of the grade's targets gets ``-o`` for the routed files and the lane views. Held old, those files never make a session or a switch corner stale, so since 25 December ``g15-flat`` and ``g15-switch`` first remove any session or corner whose recorded input sha256 sums no longer match the files (``inputs.txt``; ``database.txt`` and ``parasitics.txt``). The first run after the grade's top changed removed all six flat sessions, whose summary had still given the earlier top's -27.39 ps.
+A sub-make does not inherit ``-o``, and ``flat-sessions`` starts one of its own, so ``g15-flat`` makes the session files itself and every sub-make of the grade's targets gets ``-o`` for the routed files and the lane views. Held old, those files never make a session or a switch corner stale, so since 25 December ``g15-flat`` and ``g15-switch`` first remove any session or corner whose recorded input sha256 sums no longer match the files (``inputs.txt``; ``database.txt`` and ``parasitics.txt``). The first run after the grade's top changed removed all six flat sessions, whose summary had still given the earlier top's -27.39 ps. ``g15-handoff``, whose views were also left from an earlier layout (its read-back gave the earlier top's -4.96 ps), now writes its folder anew each time.
 
 Misses, open items and weaknesses
 ---------------------------------

@@ -658,11 +658,11 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - eco3.rst
    * - g15_top_eco3 placed again
      - txrs_top
-     - speed grade g15's timing ECO (make g15-top) on ECO 3 placed again, first with unchanged settings (the placement and own leaves alone gave -11.8 ps at sign-off on 2 endpoints; all three changes +3.1 ps, flat -27.39 ps), then with 25 ps more room on the scan outputs (flow/g15/eco_full.sdc); SIGNOFF OPEN txrs_top_g15, 26 passed, open only on the listed resets miss; flat -4.96 ps
-     - +2.0 (sign-off), -4.96 (flat)
-     - 0 (sign-off), -4.96 (flat)
-     - +2.4 (sign-off, FF), +3.32 (flat, FF)
+     - speed grade g15's timing ECO (make g15-top) on ECO 3 placed again, first with unchanged settings (the placement and own leaves alone gave -11.8 ps at sign-off on 2 endpoints; all three changes +3.1 ps, flat -27.39 ps), then with 25 ps more room on the scan outputs (+2.0 ps, flat -4.96 ps), kept with 10 ps (flow/g15/eco_full.sdc); SIGNOFF OPEN txrs_top_g15, 26 passed, open only on the listed resets miss
+     - +3.3 (sign-off), -19.44 (flat)
+     - 0 (sign-off), -21.31 (flat)
+     - +2.9 (sign-off, FF), +3.31 (flat, FF)
      - not run (incremental)
      - 0
-     - 97 buffers added in the setup session, 1,185 in the hold session
+     - the hand-off's read-back -1.86 ps (flow's extraction)
      - g15_closure.rst

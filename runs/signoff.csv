@@ -103,16 +103,16 @@ txrs_top_g15,bench_cycles,8036
 txrs_top_g15,bench_dac_samples_per_cycle,128
 txrs_top_g15,bench_steady_from_ns,501
 txrs_top_g15,bench_steady_to_ns,2498
-txrs_top_g15,cell_area_um2,6114.63
+txrs_top_g15,cell_area_um2,6111.15
 txrs_top_g15,core_area_um2,90931.2
 txrs_top_g15,die_area_um2,92265.7
 txrs_top_g15,excepted_endpoints,27917
 txrs_top_g15,exceptions,42
-txrs_top_g15,hold_slack_ns,0.002441
+txrs_top_g15,hold_slack_ns,0.002901
 txrs_top_g15,max_delays_ns,8.10687
 txrs_top_g15,period_ns,0.66667
-txrs_top_g15,power_mw,589.053
-txrs_top_g15,setup_slack_ns,0.002048
+txrs_top_g15,power_mw,589.05
+txrs_top_g15,setup_slack_ns,0.003343
 txrs_top_g15,synth_cells,20825
 txrs_top_g15,timed_endpoints,48299
-txrs_top_g15,wire_length_um,398151
+txrs_top_g15,wire_length_um,398060

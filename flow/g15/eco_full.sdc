@@ -6,12 +6,14 @@
 # views, where that register is one of the top's; the flat sessions (make g15-flat) see the lanes' registers too,
 # and there the reference register lies in lane 1, whose early clock parts from the launch near the root. On ECO
 # 3's top that took scan_out[2] from -3.8 ps by the flow's extraction at the top to -27.4 ps flat, after the ECO
-# had upsized NCO gates on the net of its buffer chain. The ECO therefore gives the scan outputs 25 ps more
-# outside, so that it keeps the room that the flat sessions take. Sign-off and the flat sessions read the
-# constraints unchanged.
+# had upsized NCO gates on the net of its buffer chain. The ECO therefore gives the scan outputs 10 ps more
+# outside: with its 3 ps of setup margin that kept scan_out[2] at +4.3 ps at the top by the flow's extraction,
+# which the 23.6 ps between the two readings takes to about -19 ps flat, within the -25.15 ps that ECO 2's top
+# gave. The whole gap (25 ps) drew the ECO's rounds from the top's own worst path, which then met sign-off by 2.0
+# ps against 2.7 ps on ECO 2's top. Sign-off and the flat sessions read the constraints unchanged.
 source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints txrs_top_g15 full.sdc]
 
-set txrs_eco_scan_output_margin 25.0
+set txrs_eco_scan_output_margin 10.0
 foreach port [get_ports -quiet -filter "direction == output" scan_out*] {
   set clock [txrs_chain_clock $port]
   if {$clock eq ""} {

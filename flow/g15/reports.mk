@@ -209,7 +209,10 @@ G15_HANDOFF_VARIABLES = HANDOFF=$(G15_HANDOFF) HANDOFF_TOP_RESULTS=$(G15_TOP_FIN
   HANDOFF_LANE_VIEWS=$(G15_LANE_VIEWS) HANDOFF_GRADE=_g15 HANDOFF_PERIOD=$(G15_PERIOD_PS) $(G15_FLAT_VARIABLES) \
   SWITCH=$(G15_HANDOFF_SWITCH) SWITCH_DB=$(G15_TOP_FINAL)/6_final.odb HANDOFF_SWITCH_PENDING=switch.txrs_top_g15.phase
 .PHONY: g15-handoff
+# With the routed files held old, views written from an earlier layout would stand, so the folder is written
+# anew each time.
 g15-handoff: g15-switch
+	rm -rf $(G15_HANDOFF)
 	mkdir -p $(G15_HANDOFF_SWITCH)
 	for corner in ss ff; do \
 	  test -s $(G15_SWITCH)/run_$${corner}_seed1/report.txt || exit 1; \
