@@ -280,8 +280,8 @@ ps, 0 lane cycles) and PASS at FF``.
 CI: ``.ci/run`` from a fresh clone of commit ffa2621 with an empty HOME exited 0 after 2,058 s (beside the
 sign-off runs). It rebuilt ECO 3 to the same final database (22716876050f145d, final DEF c3551dd2eb7c94b0),
 proved it EQUIVALENT and passed its checks, the sign-off bench, the FIFO control's bench and broken copies and
-the seed-1 runs. A fresh clone of commit b63d960, with the records of these runs, passed CI again in 1,479 s and rebuilt
-the same database.
+the seed-1 runs. Fresh clones of commits b63d960 and 2647a5c, with the records of these runs, passed CI again in 1,479 s
+and 1,382 s and rebuilt the same database.
 
 Pictures: ``runs/txrs_top_eco3_routed.png`` (the whole top, ``make build/eco3/reports/routed.png``), and the
 north band east of the middle gap on M1 to M7 (``make build/eco3/reports/fifo.png``) of the kept layout
