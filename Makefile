@@ -208,6 +208,7 @@ $(LANE_VIEWS)/txrs_lane.lef: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final
 	$(call lane_view,ff)
 	$(call lane_view,tt)
 	python3 flow/common/abstract_edges.py --grown $(LANE_VIEWS)/txrs_lane_grown.lef --exact $(LANE_VIEWS)/txrs_lane_exact.lef --out $@ $(ABSTRACT_EDGE_ARGS)
+$(LANE_VIEWS)/txrs_lane_ss.lib $(LANE_VIEWS)/txrs_lane_ff.lib $(LANE_VIEWS)/txrs_lane_tt.lib: $(LANE_VIEWS)/txrs_lane.lef
 
 # lane: clock tree, routing and the final report
 
@@ -328,6 +329,17 @@ top-route: top-place $(TOP)/cts.stamp
 	  --global-route-log $(TOP)/logs/asap7/txrs_top/base/5_1_grt.log \
 	  --final-report $(TOP_ECO_REPORTS)/6_finish.rpt --pending signoff/pending
 
+# The results of the flow's own stages, which the phony steps above make and the flow's Makefile keeps up to
+# date. Each is named here so that a rule that reads one finds it once its step has run in the same make; one
+# that is asked for before then stops with the step that makes it.
+LANE_FLOW_RESULTS := $(addprefix $(LANE_RESULTS)/,3_place.odb 6_final.odb 6_final.v 6_final.spef 6_final.def \
+  6_final.gds)
+TOP_FLOW_RESULTS := $(addprefix $(TOP_RESULTS)/,2_floorplan.odb 3_place.odb 6_final.odb 6_final.spef)
+$(LANE_FLOW_RESULTS):
+	@echo "$@ is missing: make lane-place makes the placed lane and make lane-route the routed one" >&2; exit 1
+$(TOP_FLOW_RESULTS):
+	@echo "$@ is missing: make top-place makes the placed top and make top-route the routed one" >&2; exit 1
+
 # ECO on the routed top, as a flow variant of its own: the DAC outputs' surplus hold buffers, judged one mode
 # and one corner a session on the extracted top, are removed and their nets routed again. They are judged as
 # release 1.0 judged them, without the FIFO macros' check derate, since every later ECO starts from this top.
@@ -368,6 +380,9 @@ $(TOP_FINAL)/5_route.odb: $(foreach mode,$(MODES),$(TOP_FINAL)/hold_$(mode).txt)
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final.sdc: $(TOP_FINAL)/6_final.gds
+	test -f $@
 
 # bump sites of the power grid for the sign-off configuration, from the floorplan
 signoff/txrs_top.power.toml: $(TOP_RESULTS)/2_floorplan.odb flow/txrs_top/bumps.tcl
@@ -448,8 +463,12 @@ ci-bench:
 	$(MAKE) --no-print-directory SEEDS_JOBS=4 bench-bocarry
 	$(MAKE) --no-print-directory bench-seeds-ci
 
-# routed layouts under the names that the sign-off configurations give
-$(LANE)/final.%: $(LANE_RESULTS)/6_final.%
+# routed layouts under the names that the sign-off configurations give, each named in a rule of its own: a
+# pattern rule finds no file that the flow writes beside the one that a rule names
+$(LANE)/final.def: $(LANE_RESULTS)/6_final.def
+	cp $< $@
+
+$(LANE)/final.gds: $(LANE_RESULTS)/6_final.gds
 	cp $< $@
 
 $(TOP)/final.gds: $(TOP_FINAL)/6_final.gds
@@ -615,19 +634,26 @@ $(HANDOFF)/switch_test.rst: $(SWITCH)/run_ss/report.txt $(SWITCH)/run_ff/report.
 	  --output $(SWITCH)/switch_test.rst
 	cp $(SWITCH)/switch_test.rst $@
 
-# Sign-off of both levels from a clean checkout: each level to GDS, the command on each, then the project's own
-# reports that the command does not make. It runs outside CI.
+# Sign-off of every configuration in signoff/ from a clean checkout: each layout, the command on each, then the
+# project's own reports that the command does not make. It runs outside CI.
 .PHONY: signoff signoff-lane signoff-top signoff-scripts layout-check-routed
-# Three phases: every layout, view and netlist that a configuration names, one build at a time; the sign-off
-# command on each configuration, the lanes' before the tops', SIGNOFF_PARALLEL of them side by side (each on eight
-# threads), which only run the command since their inputs are built; then the project's own reports. Each phase
-# runs whatever the one before left failed, and the target fails if any phase did.
+# Three phases: every layout, view and netlist that a configuration names, one build at a time and in the order
+# of the chain (the lane, the 1.0 top, ECO 1, ECO 2, ECO 3, then the grade's lane and top, each ECO starting from
+# the routed database before it); the sign-off command on each configuration, the lanes' before the tops',
+# SIGNOFF_PARALLEL of them side by side (each on eight threads), which only run the command since their inputs are
+# built; then the project's own reports. Each phase runs whatever the one before left failed, and the target fails
+# if any phase did.
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LAYOUTS = lane-route $(LANE)/final.def $(LANE)/final.gds eco3 $(ECO3)/design.json $(ECO3)/synth.v \
+SIGNOFF_LAYOUTS = lane-route $(LANE)/final.def $(LANE)/final.gds \
+  top-route $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v \
+  eco1 $(ECO1)/design.json signoff/txrs_top_eco1.frozen.toml \
+  eco2 $(ECO2)/design.json $(ECO2)/synth.v signoff/txrs_top_eco2.frozen.toml \
+  eco3 $(ECO3)/design.json $(ECO3)/synth.v signoff/txrs_top_eco3.frozen.toml \
   $(G15_SIGNOFF_LAYOUTS)
 # The lanes' configurations go first: each top's check of its levels reads its lane's run, which must have ended.
+# The hand-off's and the grade's tops go before the earlier tops.
 SIGNOFF_LANES := signoff-lane signoff-g15-lane
-SIGNOFF_TOPS := signoff-eco3 signoff-g15-top
+SIGNOFF_TOPS := signoff-eco3 signoff-g15-top signoff-top signoff-eco1 signoff-eco2
 SIGNOFF_REPORTS := lane-scripts eco3-scripts g15-scripts
 signoff:
 	@status=0; \
@@ -767,7 +793,7 @@ $(ECO1_FINAL)/5_route.odb: $(ECO1)/plan.txt $(TOP_FINAL)/6_final.odb flow/txrs_t
 $(ECO1_FINAL)/6_final.gds: $(ECO1_FINAL)/5_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-$(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.v $(ECO1_FINAL)/6_final.spef: $(ECO1_FINAL)/6_final.gds
+$(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.v $(ECO1_FINAL)/6_final.spef $(ECO1_FINAL)/6_final.sdc: $(ECO1_FINAL)/6_final.gds
 	test -f $@
 
 $(ECO1)/final.gds: $(ECO1_FINAL)/6_final.gds
@@ -929,7 +955,7 @@ $(ECO2_FINAL)/5_route.odb: $(ECO1_FINAL)/6_final.odb flow/txrs_top/eco2.tcl
 $(ECO2_FINAL)/6_final.gds: $(ECO2_FINAL)/5_route.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO2_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-$(ECO2_FINAL)/6_final.odb $(ECO2_FINAL)/6_final.v $(ECO2_FINAL)/6_final.spef: $(ECO2_FINAL)/6_final.gds
+$(ECO2_FINAL)/6_final.odb $(ECO2_FINAL)/6_final.v $(ECO2_FINAL)/6_final.spef $(ECO2_FINAL)/6_final.sdc: $(ECO2_FINAL)/6_final.gds
 	test -f $@
 
 $(ECO2)/final.gds: $(ECO2_FINAL)/6_final.gds

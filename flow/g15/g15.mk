@@ -85,13 +85,19 @@ $(G15_LANE_FINAL)/5_route.odb: $(LANE_RESULTS)/6_final.odb flow/common/timing_ec
 $(G15_LANE_FINAL)/6_final.gds: $(G15_LANE_FINAL)/5_route.odb
 	$(LANE_FLOW) FLOW_VARIANT=g15 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-$(G15_LANE_FINAL)/6_final.odb $(G15_LANE_FINAL)/6_final.v $(G15_LANE_FINAL)/6_final.spef: $(G15_LANE_FINAL)/6_final.gds
+$(G15_LANE_FINAL)/6_final.odb $(G15_LANE_FINAL)/6_final.v $(G15_LANE_FINAL)/6_final.spef $(G15_LANE_FINAL)/6_final.def: \
+  $(G15_LANE_FINAL)/6_final.gds
 	test -f $@
 
 .PHONY: g15-lane
 g15-lane: $(G15_LANE_FINAL)/6_final.gds
 
-$(G15_LANE)/final.%: $(G15_LANE_FINAL)/6_final.%
+# each named in a rule of its own: a pattern rule finds no file that the flow writes beside the one that a rule names
+$(G15_LANE)/final.def: $(G15_LANE_FINAL)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(G15_LANE)/final.gds: $(G15_LANE_FINAL)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
