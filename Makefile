@@ -641,8 +641,9 @@ $(HANDOFF)/switch_test.rst: $(SWITCH)/run_ss/report.txt $(SWITCH)/run_ff/report.
 # of the chain (the lane, the 1.0 top, ECO 1, ECO 2, ECO 3, then the grade's lane and top, each ECO starting from
 # the routed database before it); the sign-off command on each configuration, the lanes' before the tops',
 # SIGNOFF_PARALLEL of them side by side (each on eight threads), which only run the command since their inputs are
-# built; then the project's own reports. Each phase runs whatever the one before left failed, and the target fails
-# if any phase did.
+# built; then the project's own reports. Each phase runs whatever the one before left failed, and within a phase
+# every target runs whatever another left failed (-k), so a failed configuration or report stops none of the others;
+# the target fails if any phase did.
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LAYOUTS = lane-route $(LANE)/final.def $(LANE)/final.gds \
   top-route $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v \
@@ -657,10 +658,10 @@ SIGNOFF_TOPS := signoff-eco3 signoff-g15-top signoff-top signoff-eco1 signoff-ec
 SIGNOFF_REPORTS := lane-scripts eco3-scripts g15-scripts
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || status=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LANES) || status=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_TOPS) || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_LAYOUTS) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LANES) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(SIGNOFF_TOPS) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_REPORTS) || status=1; \
 	exit $$status
 signoff-scripts: layout-check-routed check-exceptions flat scan-flush-lane scan-flush-top fourstate switch-corners \
   signoff-latency

@@ -218,7 +218,8 @@ def main(argv=None):
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--constraints", default="txrs_top", help="the folder of constraints/ the sessions read")
     parser.add_argument("--output", type=Path)
-    parser.add_argument("--pending", type=Path, help="a pending list whose flat.MODE_CORNER.CHECK rows stay open")
+    parser.add_argument("--pending", type=Path,
+                        help="a pending list whose flat.CONSTRAINTS.MODE_CORNER.CHECK rows stay open")
     args = parser.parse_args(argv)
 
     results, errors = {}, []
@@ -232,7 +233,7 @@ def main(argv=None):
     if len(inputs) > 1:
         errors.append("the sessions did not all read the same inputs (inputs.txt differs)")
 
-    # negative slack fails unless the pending list names it
+    # negative slack fails unless the pending list names it for the sessions' constraints
     pending = set()
     if args.pending:
         pending = {line.split()[0] for line in args.pending.read_text().splitlines()
@@ -242,7 +243,7 @@ def main(argv=None):
     for (mode, corner), result in results.items():
         for check in ("setup", "hold"):
             slack = result["slack"][check]["worst"]
-            key = f"flat.{mode}_{corner}.{check}"
+            key = f"flat.{args.constraints}.{mode}_{corner}.{check}"
             if slack >= 0:
                 status = "PASS"
             elif key in pending:

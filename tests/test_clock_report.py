@@ -131,22 +131,32 @@ def test_summary_of_complete_sessions_passes(tmp_path):
     for mode in ("full", "shift"):
         session(tmp_path, mode, "ss")
     pending = tmp_path / "pending"
-    pending.write_text("flat.full_ss.setup  listed\nflat.shift_ss.setup  listed\n")
+    pending.write_text("flat.txrs_top.full_ss.setup  listed\nflat.txrs_top.shift_ss.setup  listed\n")
     result = flat_summary(tmp_path, modes=("full", "shift"), pending=pending)
     assert result.returncode == 0, result.stdout
     assert "-12.50" in result.stdout and "-40.25" in result.stdout
     assert "FAIL" not in result.stdout
-    assert "OPEN flat.full_ss.setup: worst slack -12.50 ps" in result.stdout
+    assert "OPEN flat.txrs_top.full_ss.setup: worst slack -12.50 ps" in result.stdout
 
 
 def test_summary_fails_on_unlisted_negative_slack(tmp_path):
     for mode in ("full", "shift"):
         session(tmp_path, mode, "ss")
     pending = tmp_path / "pending"
-    pending.write_text("flat.full_ss.setup  listed\n")
+    pending.write_text("flat.txrs_top.full_ss.setup  listed\n")
     result = flat_summary(tmp_path, modes=("full", "shift"), pending=pending)
     assert result.returncode == 1, result.stdout
-    assert "FAIL flat.shift_ss.setup: worst slack -12.50 ps" in result.stdout
+    assert "FAIL flat.txrs_top.shift_ss.setup: worst slack -12.50 ps" in result.stdout
+
+
+def test_summary_fails_on_a_row_of_other_constraints(tmp_path):
+    # a row for the grade's sessions leaves the released sessions' miss failing, and the other way round
+    session(tmp_path, "full", "ss")
+    pending = tmp_path / "pending"
+    pending.write_text("flat.txrs_top_g15.full_ss.setup  listed\n")
+    result = flat_summary(tmp_path, pending=pending)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL flat.txrs_top.full_ss.setup: worst slack -12.50 ps" in result.stdout
 
 
 def test_summary_fails_on_missing_section(tmp_path):

@@ -674,3 +674,83 @@ def test_tables_fail_on_a_zero_delay_window_with_an_annotation(tmp_path):
     result = tables(tmp_path, "--beside", "_window")
     assert result.returncode != 0
     assert "full_window/lanes/u_lane2/annotation.txt: 1 SDF files annotated, 0 expected" in result.stderr
+
+
+# the verdict of a power summary against the pending list
+
+MISSES = ROOT / "scripts" / "power_misses.py"
+SUMMARY = """POWER txrs_top full tt 508.20 mW (estimate)
+IR txrs_top full tt VDD 14.04 mV 2.01% of 0.70 V, share 2%: MISS
+IR txrs_top full tt VSS 13.10 mV 1.87% of 0.70 V, share 2%: met
+IR txrs_lane full tt VDD 4.10 mV 0.59% of 0.70 V, share 1%: met
+POWER TABLES WRITTEN: 1 IR misses, txrs_top full tt VDD
+"""
+
+
+def misses(tmp_path, summary, rows, suffix="_g15"):
+    (tmp_path / "summary.txt").write_text(summary)
+    (tmp_path / "pending").write_text(rows)
+    return subprocess.run([sys.executable, str(MISSES), "--summary", str(tmp_path / "summary.txt"), "--suffix", suffix,
+                           "--pending", str(tmp_path / "pending")], capture_output=True, text=True)
+
+
+def test_power_misses_pass_when_listed(tmp_path):
+    result = misses(tmp_path, SUMMARY, "ir.txrs_top_g15.full_tt.VDD  listed\n")
+    assert result.returncode == 0, result.stdout
+    assert "OPEN ir.txrs_top_g15.full_tt.VDD" in result.stdout
+    assert "POWER MISSES PASS: 1 misses, 1 on the pending list" in result.stdout
+
+
+def test_power_misses_fail_when_not_listed(tmp_path):
+    result = misses(tmp_path, SUMMARY, "ir.txrs_top_g15.full_tt.VSS  listed\n")
+    assert result.returncode == 1
+    assert "FAIL ir.txrs_top_g15.full_tt.VDD" in result.stdout
+
+
+def test_power_misses_fail_on_a_row_of_another_configuration(tmp_path):
+    # the released top's row does not cover the grade's miss
+    result = misses(tmp_path, SUMMARY, "ir.txrs_top.full_tt.VDD  listed\n")
+    assert result.returncode == 1
+    assert "FAIL ir.txrs_top_g15.full_tt.VDD" in result.stdout
+
+
+def test_power_misses_fail_without_the_closing_line(tmp_path):
+    result = misses(tmp_path, SUMMARY.replace("POWER TABLES WRITTEN", "POWER TABLES FAIL"),
+                    "ir.txrs_top_g15.full_tt.VDD  listed\n")
+    assert result.returncode == 1
+    assert "no closing line" in result.stdout
+
+
+def test_power_misses_fail_on_a_line_of_no_known_form(tmp_path):
+    result = misses(tmp_path, SUMMARY.replace("POWER txrs_top full tt 508.20 mW (estimate)", "DROP txrs_top: MISS"),
+                    "ir.txrs_top_g15.full_tt.VDD  listed\n")
+    assert result.returncode == 1
+    assert "no known form" in result.stdout
+
+
+def test_power_misses_fail_when_the_count_differs(tmp_path):
+    result = misses(tmp_path, SUMMARY.replace("VSS 13.10 mV 1.87% of 0.70 V, share 2%: met",
+                                              "VSS 14.20 mV 2.03% of 0.70 V, share 2%: MISS"),
+                    "ir.txrs_top_g15.full_tt.VDD  listed\nir.txrs_top_g15.full_tt.VSS  listed\n")
+    assert result.returncode == 1
+    assert "states 1 IR misses and 2 lines read MISS" in result.stdout
+
+
+def test_power_misses_fail_on_a_missing_summary(tmp_path):
+    (tmp_path / "pending").write_text("")
+    result = subprocess.run([sys.executable, str(MISSES), "--summary", str(tmp_path / "none.txt"),
+                             "--pending", str(tmp_path / "pending")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "is missing" in result.stdout
+
+
+def test_power_misses_read_stability_lines(tmp_path):
+    summary = SUMMARY.replace("POWER TABLES WRITTEN: 1 IR misses, txrs_top full tt VDD",
+                              "STABILITY full txrs_lane: 8.00 mW over 1000 ns, 8.60 mW over 2000 ns, +7.50%, "
+                              "within 5.0%: MISS\nPOWER TABLES WRITTEN: 1 IR misses, txrs_top full tt VDD; "
+                              "1 stability misses, full txrs_lane")
+    result = misses(tmp_path, summary, "ir.txrs_top_g15.full_tt.VDD  listed\n")
+    assert result.returncode == 1
+    assert "FAIL stability.txrs_lane_g15.full" in result.stdout
+    result = misses(tmp_path, summary, "ir.txrs_top_g15.full_tt.VDD  listed\nstability.txrs_lane_g15.full  listed\n")
+    assert result.returncode == 0, result.stdout

@@ -187,7 +187,7 @@ g15-latency:
 
 # Power and IR drop by mode at zero delay, with the grade's lane, constraints and bench copy. The grade has no
 # sign-off figures yet, so the tables go without the comparison. The table script lists a drop above its share
-# without failing, so the target fails on such a line.
+# without failing, so the target fails on such a line unless the pending list names it.
 G15_POWER := $(BUILD)/power/g15
 G15_POWER_VARIABLES := POWER_TOP=g15 POWER_SIGNOFF_TOP=txrs_top_g15 POWER_LANE_RESULTS=$(G15_LANE_FINAL) \
   POWER_LANE_VIEWS=$(G15_LANE_VIEWS) POWER_TOP_CONSTRAINTS=txrs_top_g15 POWER_LANE_CONSTRAINTS=txrs_lane_g15 \
@@ -196,8 +196,7 @@ G15_POWER_VARIABLES := POWER_TOP=g15 POWER_SIGNOFF_TOP=txrs_top_g15 POWER_LANE_R
 g15-power: $(G15_TOP_FINAL)/6_final.odb $(G15_TOP_SPEF) $(G15_LANE_FINAL)/6_final.odb $(G15_LANE_SPEF) $(G15_LANE_LIBS) \
   $(G15)/tb.stamp
 	$(MAKE) --no-print-directory $(G15_KEEP) power-zero $(G15_POWER_VARIABLES)
-	grep -q '^POWER TABLES WRITTEN: ' $(G15_POWER)/summary_zero.txt
-	! grep ': MISS$$' $(G15_POWER)/summary_zero.txt
+	python3 scripts/power_misses.py --summary $(G15_POWER)/summary_zero.txt --suffix _g15 --pending signoff/pending
 
 # hand-off of the grade: the views of both levels from the grade's layouts and constraints, written and read back
 # as the release's are, with the clock reports of the grade's flat sessions and the rate-switch table of seed 1.
