@@ -666,3 +666,13 @@ Every run that decided something, at SS in the full-rate mode with the constrain
      - 0
      - the hand-off's read-back -1.86 ps (flow's extraction)
      - g15_closure.rst
+   * - signoff_clean
+     - both levels, all seven configurations
+     - make signoff from a clean checkout of commit da563ea: every layout rebuilt byte for byte (ECO 3 22716876050f145d); SIGNOFF PASS for the lane, the grade's lane, the 1.0 top, ECO 1, ECO 2 and ECO 3, SIGNOFF OPEN for the grade's top (listed resets miss)
+     - +24.0 (ECO 3), +3.3 (grade's top), -19.44 (grade's top flat, listed)
+     - 0 (sign-off)
+     - +2.3 (ECO 3), +2.9 (grade's top)
+     - not run (rebuilt)
+     - 0
+     - figures of runs/signoff.csv written again unchanged
+     - signoff_clean.rst
