@@ -126,6 +126,31 @@ layouts, configurations or inputs of the sign-off runs above.
 Reports at 8262324
 ------------------
 
-``make -k lane-scripts eco3-scripts g15-scripts`` in the same build, from 14:28:22 UTC:
+``make -k lane-scripts eco3-scripts g15-scripts``, the reports phase of ``make signoff`` at that commit, in the
+same build (14:28:22 UTC, 3,124 s), exited 0:
 
-(results follow when the run ends)
+.. code-block:: text
+
+   lane-scripts   PASS  layout, cells (SLVT 8.0%), shift exceptions, scan flush (8 chains)
+   eco3-scripts   PASS  layout (utilization 32.8%, open as listed), cells (SLVT 10.5%), equivalence, flat
+                        (setup +11.55 ps at SS, hold +3.02 ps at FF), scan flush (40 chains), four-state,
+                        rate switch SS and FF with seeds 1 to 3, latency 14 lane cycles
+   g15-checks     PASS  layout (utilization 33.4%, open as listed), cells (SLVT 27.4% lane, 10.9% top)
+   g15-equiv      PASS  both levels EQUIVALENT
+   g15-flat       OPEN flat.txrs_top_g15.full_ss.setup: worst slack -19.44 ps   (every other item PASS)
+   g15-gate       PASS  scan flush and four-state on the grade's netlists
+   g15-switch     PASS  SS and FF with seeds 1 to 3
+   g15-latency    PASS  14 lane cycles in every lane, both rates
+   g15-power      OPEN ir.txrs_top_g15.full_tt.VDD: IR txrs_top full tt VDD 14.06 mV 2.01% of 0.70 V, share 2%: MISS
+                  POWER MISSES PASS: 1 misses, 1 on the pending list
+   g15-mux        table written: clk_dac_a to the mux output 44.57 ps rising and falling at SS, 23.74 ps at FF
+   bench-seeds-g15  SEEDS PASS: 235 passed, 15 failed (the listed failures), 250 runs
+   g15 classes    lane_eco 0 endpoints; top_eco 1 endpoint, full SS setup -1.86 ps at u_bank0.take_armed
+                  (the flow's extraction; the grade's hand-off read-back miss)
+
+With the sign-off phases above, whose inputs that commit leaves as they were, every phase of ``make signoff``
+has now passed or stands on a listed miss. One uninterrupted ``make signoff`` of commit 8262324 or later from a
+clean checkout has not been run.
+
+CI: ``.ci/run`` from a fresh clone of commit 6285ab1 with an empty HOME exited 0 after 1,487 s and rebuilt ECO 3
+byte for byte (22716876050f145d).
